@@ -1,0 +1,37 @@
+# Greenfinch-CSL build
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+THREADS ?= 4
+export THREADS
+
+include flow/tile.mk
+include flow/top.mk
+
+SIGNOFF_OUT := build/signoff-runs
+
+.PHONY: help ci bench-tile bench-top early-tile early-top floorplan-check model signoff
+
+help:
+	@echo "make ci          checks run on every landing (see README)"
+	@echo "make signoff     every level from RTL to GDS, then signoff and the project's own scripts"
+	@echo "make model       the tile cycle model that sized the wave storage"
+
+# function checks at both levels
+bench-tile:
+	signoff run signoff/csl_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/tile-function
+
+bench-top:
+	signoff run signoff/csl_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/top-function
+
+# constraints and taps before routing
+early-tile: tile-place
+	signoff run signoff/csl_tile.toml --early build/csl_tile/3_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/tile-early
+
+early-top: top-synth
+	signoff run signoff/csl_top.toml --early build/csl_top/1_synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/top-early
+
+model:
+	python3 model/tile_cycle_model.py
+
+ci: bench-tile bench-top tile-ci early-tile early-top

@@ -1,0 +1,61 @@
+Integration notes
+=================
+
+Greenfinch-CSL is delivered as one hard block, ``csl_top``, with the eight
+shading tiles already placed inside it. This page tells you what the block
+expects from the chip around it. Port behaviour is in *Greenfinch-CSL
+interface specification*.
+
+Clocks
+------
+
+Drive ``clk`` at 1.2 GHz and ``aclk`` at 600 MHz from the same source, so
+that every rising edge of ``aclk`` falls on a rising edge of ``clk``. The
+block times all paths between the two clocks as synchronous. There is no
+synchronizer inside; a free-running ``aclk`` from another source is not
+supported. In scan shift both clocks run at 100 MHz.
+
+Resets
+------
+
+Both resets are synchronous. Hold ``rst_n`` low for at least 8 ``clk``
+cycles and ``aresetn`` low for at least 2 ``aclk`` cycles. The ``clk`` logic
+enters and leaves reset four cycles after ``rst_n`` changes, so beats offered
+on the L2 ports in the four cycles after ``rst_n`` falls can still be
+accepted and are then lost. Start every burst again after the reset.
+
+Port timing
+-----------
+
+=================  =====================  ===========================
+Ports              Budget outside block   Clock
+=================  =====================  ===========================
+``l2_*``           450 ps                 ``clk``
+``disp_*``         330 ps                 ``clk``
+``l1_*``           375 ps                 ``clk``
+``axi_*``,         833.3 ps               ``aclk``
+``aresetn``
+other ports        416.7 ps               ``clk``
+``scan_*``         5 ns in shift          ``clk``
+=================  =====================  ===========================
+
+Budgets count from the block's mean clock arrival at its registers. Every
+input and output has a buffer at the port. The L2 and AXI4-Lite pins are at
+the south and north ends of the spine, the L1 slices on the south and north
+edges above each tile column, and each tile's dispatch pins on the die edge
+beside that tile.
+
+Power
+-----
+
+The block is fed from supply bumps on a 50 um grid over its whole area,
+VDD and VSS in a checkerboard. M8 and M9 carry supply only. The block's
+static drop share is 1.9% of the supply at the top and 0.5% in the tiles at
+power-virus power.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the GDS, LEF, Liberty (slow and fast corner),
+netlist, SPEF and SDC of both levels under ``build/handoff/``. Figures that
+rest on the SRAM macros' typical-only views are estimates.

@@ -1,0 +1,63 @@
+# Kit views for synthesis and layout
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set liberty_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# Threshold flavours in use. The first gives the flops, clock gates and clock
+# buffers. SLVT is kept out until timing asks for it, to hold its share of
+# cells under the specification's limit.
+if {[info exists ::env(VT_FLAVOURS)]} {
+  set vt_flavours $::env(VT_FLAVOURS)
+} else {
+  set vt_flavours {R L}
+}
+
+# corner name to the kit's file tag
+set corner_tags {slow SS fast FF typical TT}
+
+proc liberty_files {corner {flavours ""}} {
+  global liberty_dir vt_flavours corner_tags
+  if {$flavours eq ""} {
+    set flavours $vt_flavours
+  }
+  set tag [dict get $corner_tags $corner]
+  set files {}
+  foreach flavour $flavours {
+    lappend files \
+      $liberty_dir/asap7sc7p5t_AO_${flavour}VT_${tag}_nldm_211120.lib.gz \
+      $liberty_dir/asap7sc7p5t_INVBUF_${flavour}VT_${tag}_nldm_220122.lib.gz \
+      $liberty_dir/asap7sc7p5t_OA_${flavour}VT_${tag}_nldm_211120.lib.gz \
+      $liberty_dir/asap7sc7p5t_SIMPLE_${flavour}VT_${tag}_nldm_211120.lib.gz \
+      $liberty_dir/asap7sc7p5t_SEQ_${flavour}VT_${tag}_nldm_220123.lib
+  }
+  return $files
+}
+
+proc sequential_liberty {corner} {
+  global liberty_dir vt_flavours corner_tags
+  set tag [dict get $corner_tags $corner]
+  return $liberty_dir/asap7sc7p5t_SEQ_[lindex $vt_flavours 0]VT_${tag}_nldm_220123.lib
+}
+
+proc lef_files {} {
+  global lef_dir vt_flavours
+  set files [list $lef_dir/asap7_tech_1x_201209.lef]
+  foreach flavour $vt_flavours {
+    lappend files $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  return $files
+}
+
+# Cells kept out of mapping and repair. Fractional drives crowd the pins,
+# scan and gating cells are placed on purpose only, and DFFHQx4 and the
+# latches have no scan twin.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx*
+}
+
+# Named cells of the first flavour
+set cell_suffix _ASAP7_75t_[lindex $vt_flavours 0]
+set tap_cell TAPCELL$cell_suffix
+set tie_high_cell TIEHIx1$cell_suffix
+set tie_low_cell TIELOx1$cell_suffix

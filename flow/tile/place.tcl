@@ -1,0 +1,98 @@
+# Tile placement
+source flow/load.tcl
+set out build/csl_tile
+file mkdir $out/reports
+open_stage $out/3_pdn.odb slow constraints/csl_tile_func.sdc
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+puts "place: reading $out/3_pdn.odb, [llength [$block getInsts]] cells"
+
+# Check the constraints: every endpoint timed, every register clocked
+utl::teeStringBegin
+set clean [check_setup -verbose]
+set problems [utl::teeStringEnd]
+if {!$clean || [string trim $problems] ne ""} {
+  error "place: check_setup found unconstrained or unclocked objects"
+}
+
+# Drop the synthesis buffers and put a buffer behind every port
+remove_buffers
+buffer_ports
+
+# Spread cells a little above the starting utilisation, so that repair
+# buffers find room near their loads
+set density 0.64
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout
+repair_design
+connect_supply
+
+# Legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+write_db $out/4_place.odb
+
+# Report timing at the slow corner
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  -digits 1 > $out/reports/place_paths.txt
+report_checks -unconstrained -path_delay max -group_path_count 1 \
+  -format end > $out/reports/place_unconstrained.txt
+set wns [sta::worst_slack_cmd max]
+set wns [expr {min(0.0, [sta::time_sta_ui $wns])}]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+
+# Worst paths for the RTL: one line for each pair of start and end
+# registers, bit indices folded, with the endpoints that miss and the
+# deepest path in cells
+proc register_group {pin} {
+  set name [get_full_name $pin]
+  regsub {/[^/]+$} $name {} name
+  regsub {\$_\w+$} $name {} name
+  regsub -all {\[\d+\]} $name {[*]} name
+  return $name
+}
+set groups {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack] {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port]} {
+      lappend cells [file dirname [get_full_name $pin]]
+    }
+  }
+  set depth [expr {max(0, [llength [lsort -unique $cells]] - 2)}]
+  set slack [get_property $path_end slack]
+  set key [list [register_group [get_property $path_end startpoint]] [register_group [get_property $path_end endpoint]]]
+  if {[dict exists $groups $key]} {
+    lassign [dict get $groups $key] worst missing deepest
+    dict set groups $key [list $worst [expr {$missing + ($slack < 0)}] [expr {max($deepest, $depth)}]]
+  } else {
+    dict set groups $key [list $slack [expr {$slack < 0}] $depth]
+  }
+}
+set rows {}
+dict for {key value} $groups {
+  lappend rows [concat $value $key]
+}
+set summary [open $out/reports/place_worst_paths.txt w]
+puts $summary [format "%-9s %-8s %-6s %s" slack missing depth "start -> end"]
+foreach row [lrange [lsort -real -index 0 $rows] 0 19] {
+  lassign $row slack missing depth start end
+  puts $summary [format "%-9.1f %-8d %-6d %s -> %s" $slack $missing $depth $start $end]
+}
+close $summary
+
+# Utilisation of the core by cells and taps
+set core [$block getCoreArea]
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+set utilisation [expr {100 * $cell_area / ([$core dx] * double([$core dy]))}]
+puts [format "place: done, %d cells, utilisation %.1f%%, WNS %.1f ps, TNS %.1f ps (target -42 ps: %s)" \
+  [llength [$block getInsts]] $utilisation $wns $tns [expr {$wns >= -42 ? "met" : "missed"}]]

@@ -1,0 +1,104 @@
+# Greenfinch-CSL top placement
+source flow/top/views.tcl
+read_views slow
+read_db $out/3_pdn.odb
+read_constraints constraints/csl_top_func.sdc
+set_parasitics
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+puts "place: reading $out/3_pdn.odb, [llength [$block getInsts]] instances"
+
+# Check the constraints: every endpoint timed, every register clocked. The
+# tiles' scan outputs have no timing arc until the chains are stitched, so
+# only those may be left without a path.
+utl::teeStringBegin
+check_setup -verbose
+set problems [utl::teeStringEnd]
+set waiting 0
+set faults {}
+foreach line [split $problems "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
+  if {[regexp {^scan_(tile_)?out\[\d+\]$} $line]} {
+    incr waiting
+    continue
+  }
+  lappend faults $line
+}
+if {[llength $faults]} {
+  error "place: check_setup found [llength $faults] problems, first: [lindex $faults 0]"
+}
+puts "place: constraints complete, $waiting scan outputs wait for their chains"
+
+# Drop the synthesis buffers and put a buffer behind every port
+remove_buffers
+buffer_ports
+
+# Spread the top's cells through the channels, macros and tiles stay fixed
+set density 0.6
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# Repair slew, capacitance, fanout and long wires
+repair_design
+connect_supply
+
+# Legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+write_db $out/4_place.odb
+
+# Timing at the slow corner
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  -digits 1 > $out/reports/4_place_paths.rpt
+set wns [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+
+# Paths through the banks, as the tile's Liberty gives its end of them:
+# capture of bank data in the tile, tile requests to the banks, and the
+# fill's write bus from the port registers to the banks
+set banks [get_cells -hierarchical -filter "ref_name == $bank_master"]
+set bank_groups [dict create \
+  bank_capture [list -to [get_pins u_tile_*/id_data*]] \
+  bank_request [list -through [get_pins {u_tile_*/id_read u_tile_*/id_pair u_tile_*/id_addr*}]] \
+  fill_write [list -to [get_pins -of_objects $banks -filter "name =~ wd_in* || name == we_in"]]]
+set target -42.0
+set summary [open $out/reports/4_place_bank_paths.rpt w]
+puts $summary [format "%-13s %9s %-60s %s" group slack startpoint endpoint]
+dict for {group selection} $bank_groups {
+  set paths [find_timing_paths -path_delay max {*}$selection -group_path_count 5 -sort_by_slack]
+  foreach path_end $paths {
+    puts $summary [format "%-13s %9.1f %-60s %s" $group [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] \
+      [get_full_name [get_property $path_end endpoint]]]
+  }
+  dict set worst $group [get_property [lindex $paths 0] slack]
+  report_checks -path_delay max {*}$selection -fields {slew cap fanout} -digits 1 \
+    > $out/reports/4_place_$group.rpt
+}
+close $summary
+
+# Utilisation of the channels by cells and taps
+set core [$block getCoreArea]
+set free_area [expr {[$core dx] * double([$core dy])}]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight])}]
+  if {[$master isBlock]} {
+    set free_area [expr {$free_area - $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set utilisation [expr {100 * $cell_area / $free_area}]
+set missed [dict filter $worst script {group slack} {expr {$slack < $target}}]
+puts [format "place: bank capture %.1f ps, bank request %.1f ps, fill write %.1f ps (target %.0f ps: %s)" \
+  [dict get $worst bank_capture] [dict get $worst bank_request] [dict get $worst fill_write] \
+  $target [expr {[dict size $missed] ? "missed" : "met"}]]
+puts [format "place: done, %d cells, channel utilisation %.1f%%, WNS %.1f ps, TNS %.1f ps" \
+  $cells $utilisation $wns $tns]

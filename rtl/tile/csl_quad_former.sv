@@ -1,0 +1,125 @@
+// Coarse and fine quad forming
+module csl_quad_former
+  import csl_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    reset_n,
+
+  input  logic [BANK_BITS-1:0]                    match_data,
+  input  logic                                    match_valid,
+  input  logic                                    match_last,
+  input  logic [3:0]                              match_number,
+  input  logic [MATERIALS-1:0][MATERIAL_BITS-1:0] match_material,
+  input  logic [COORD_BITS-1:0]                   match_x,
+  input  logic [COORD_BITS-1:0]                   match_y,
+  input  logic [MATERIALS-1:0][PIXELS-1:0]        match_pixels,
+  input  logic [MATERIALS-1:0][COARSE_PIXELS-1:0] match_covered,
+  input  logic [MATERIALS-1:0]                    match_coarse,
+  input  logic [MATERIALS-1:0][2:0]               match_count,
+
+  output logic                                    former_valid,
+  output logic                                    former_last,
+  output logic [MATERIALS-1:0][MATERIAL_BITS-1:0] former_material,
+  output logic [COORD_BITS-1:0]                   former_x,
+  output logic [COORD_BITS-1:0]                   former_y,
+  output logic [MATERIALS-1:0][2:0]               former_count,
+  output logic [MATERIALS-1:0]                    former_coarse,
+  output logic [MATERIALS-1:0][COARSE_PIXELS-1:0][QUAD_BITS-1:0]      former_data,
+  output logic [MATERIALS-1:0][COARSE_PIXELS-1:0][QUAD_INFO_BITS-1:0] former_info
+);
+
+  localparam int LANES = QUAD_BITS / WORD_BITS;
+
+  // pixel index of lane l of coarse pixel c
+  function automatic int pixel_of(int c, int l);
+    return 8 * (c / 2) + 2 * (c % 2) + 4 * (l / 2) + (l % 2);
+  endfunction
+
+  logic [PIXELS-1:0][WORD_BITS-1:0] word;
+
+  // quads before compaction, one per coarse pixel
+  logic [COARSE_PIXELS-1:0][QUAD_BITS-1:0]      fine_data;
+  logic [MATERIALS-1:0][COARSE_PIXELS-1:0][QUAD_INFO_BITS-1:0] fine_info;
+  logic [QUAD_BITS-1:0]                         coarse_data;
+  logic [MATERIALS-1:0][QUAD_INFO_BITS-1:0]     coarse_info;
+
+  // compacted quads
+  logic [MATERIALS-1:0][COARSE_PIXELS-1:0][COARSE_PIXELS-1:0] select;
+  logic [MATERIALS-1:0][COARSE_PIXELS-1:0][QUAD_BITS-1:0]      quad_data;
+  logic [MATERIALS-1:0][COARSE_PIXELS-1:0][QUAD_INFO_BITS-1:0] quad_info;
+
+  assign word = match_data;
+
+  // gather the lanes of each coarse pixel
+  always_comb begin
+    for (int c = 0; c < COARSE_PIXELS; c++) begin
+      for (int l = 0; l < LANES; l++) begin
+        fine_data[c][WORD_BITS*l +: WORD_BITS] = word[pixel_of(c, l)];
+        coarse_data[WORD_BITS*c +: WORD_BITS] = word[pixel_of(c, 0)];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < MATERIALS; s++) begin
+      for (int c = 0; c < COARSE_PIXELS; c++) begin
+        for (int l = 0; l < LANES; l++) begin
+          fine_info[s][c][6 + l] = match_pixels[s][pixel_of(c, l)];
+        end
+        fine_info[s][c][5:2] = match_number;
+        fine_info[s][c][1:0] = 2'(c);
+      end
+      coarse_info[s] = {match_covered[s], match_number, 2'b00};
+    end
+  end
+
+  // place the k-th covered coarse pixel in quad k
+  always_comb begin
+    for (int s = 0; s < MATERIALS; s++) begin
+      for (int k = 0; k < COARSE_PIXELS; k++) begin
+        for (int c = 0; c < COARSE_PIXELS; c++) begin
+          select[s][k][c] = ~match_coarse[s]
+                          & match_covered[s][c]
+                          & ($countones(match_covered[s] & COARSE_PIXELS'((1 << c) - 1)) == k);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < MATERIALS; s++) begin
+      for (int k = 0; k < COARSE_PIXELS; k++) begin
+        quad_data[s][k] = '0;
+        quad_info[s][k] = '0;
+        for (int c = k; c < COARSE_PIXELS; c++) begin
+          quad_data[s][k] = quad_data[s][k] | ({QUAD_BITS{select[s][k][c]}} & fine_data[c]);
+          quad_info[s][k] = quad_info[s][k] | ({QUAD_INFO_BITS{select[s][k][c]}} & fine_info[s][c]);
+        end
+      end
+      quad_data[s][0] = quad_data[s][0] | ({QUAD_BITS{match_coarse[s]}} & coarse_data);
+      quad_info[s][0] = quad_info[s][0] | ({QUAD_INFO_BITS{match_coarse[s]}} & coarse_info[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      former_valid <= 1'b0;
+      former_last <= 1'b0;
+      former_count <= '0;
+    end else begin
+      former_valid <= match_valid;
+      former_last <= match_valid & match_last;
+      former_count <= match_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    former_material <= match_material;
+    former_x <= match_x;
+    former_y <= match_y;
+    former_coarse <= match_coarse;
+    former_data <= quad_data;
+    former_info <= quad_info;
+  end
+
+endmodule

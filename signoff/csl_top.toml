@@ -1,0 +1,52 @@
+# Greenfinch-CSL top level
+include = "signoff/csl_top.limits.toml"
+design = "designs/csl_top.json"
+patience = 4
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/csl_top/1_synth.v"
+odb = "build/csl_top/final.odb"
+gds = "build/csl_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/csl_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csl_top_shift.sdc"]
+
+# Visibility banks and material lists: the project's own behavioural models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["macros/fakeram_32x46.sv"]
+
+# The shading tile, hardened at its own level
+[[macro]]
+name = "csl_tile"
+lef = "build/csl_tile/csl_tile.lef"
+gds = "build/csl_tile/final.gds"
+lib = { slow = "build/csl_tile/csl_tile_ss.lib", fast = "build/csl_tile/csl_tile_ff.lib" }
+
+# Scan chains are stitched by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_tile_in*", "scan_tile_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout; the RTL declares the ports with outputs tied low"
+
+# Byte address bits below the word are not decoded
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words; byte offsets within a word are ignored as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_0_list[43]", "l2_0_list[44]", "l2_0_list[45]", "l2_1_list[43]", "l2_1_list[44]", "l2_1_list[45]"]
+reason = "reserved bits of the material list entry"
