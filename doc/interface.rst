@@ -145,8 +145,10 @@ Offset      Name        Access  Reset    Contents
 - ``CLEAR`` sets FILLED, DONE, WAVES, STALLS and ``L2_ERROR`` to zero once.
   It acts on the ``clk`` side one to two ``clk`` cycles after the write is
   accepted; an event in that cycle is lost.
-- ``BUSY`` is 1 while any slot is filled, any burst is under way, or any tile
-  holds work or unsent waves. Tile busy bit *t* is that tile's part.
+- ``BUSY`` is 1 while any slot is filled, any burst is under way, any tile
+  holds a released descriptor or offers a dispatch beat, or a tile finished a
+  descriptor in the last 7 cycles (the depth from its last read to its last
+  wave closing). Tile busy bit *t* is that tile's part.
 - FILLED counts bursts whose last beat was accepted. DONE counts
   ``work_done`` pulses. WAVES counts beats taken with ``disp_N_last``.
   STALLS counts, for each port, cycles with ``valid`` 1 and ``ready`` 0.
@@ -198,8 +200,9 @@ Case                                          Outcome
 ============================================  =============================================
 List write and list read on one macro in one  The write (fill) goes first. The read
 cycle                                         (release) is made in the next free cycle.
-A burst opening and a release on one pair in  The burst wins. The release waits until the
-one cycle                                     burst's last beat has been written.
+A burst opening and a release to one tile in  The release goes first; the burst opens one
+one cycle                                     to five cycles later. A release into a pair
+                                              with an open burst waits for its last beat.
 A fill into a pair that the tile is reading   Never happens: the burst waits until the
                                               tile's descriptors in that pair are done.
 A pair change while a burst is under way      Never happens: a release into a pair waits

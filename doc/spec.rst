@@ -272,10 +272,15 @@ roles of the two pairs change only between bursts.
 
 In steady state each tile receives one burst every 64 cycles and reads
 continuously. Its reads of one screen tile never span a burst into the same
-pair, so neither rule delays anything once the tiles run at the fill rate.
-When a burst and a release meet on one pair in one cycle, the burst wins and
-the release waits until the burst has ended. The tile may then wait up to 17
-cycles; the fill never waits for a read.
+pair, so neither rule delays anything once the tiles keep the fill rate.
+
+A burst opens in the cycle in which ``l2_c_ready`` is first offered for its
+first beat. A release waiting for the tile that the next burst goes to is made
+first, and the port offers ``ready`` once it has been made, one to five cycles
+later. A release into a pair that a burst has opened waits until the burst's
+last beat has been written, so the tile may wait up to 17 cycles. When a tile
+falls behind the fill rate, its released descriptors can hold both pairs, and
+the port then waits for that tile as well.
 
 Throughput
 ~~~~~~~~~~

@@ -18,13 +18,18 @@ set supply_layers {M8 M9}
 set keep_out 1.0
 
 set failures 0
+set section_start 0
 proc fail {message} {
   global failures
   puts "FAIL $message"
   incr failures
 }
 proc pass {message} {
-  puts "pass $message"
+  global failures section_start
+  if {$failures == $section_start} {
+    puts "pass $message"
+  }
+  set section_start $failures
 }
 proc um {value} {
   return [expr {double($value) / $::dbu}]
@@ -42,7 +47,7 @@ foreach inst [$block getInsts] {
       dict set tiles $index $inst
     }
     fakeram7_64x256 {
-      if {![regexp {g_bank\[(\d+)\]\.u_bank_group/g_pair\[(\d)\]\.u_(lower|upper)/u_macro$} $name -> index pair half]} {
+      if {![regexp {g_bank\[(\d+)\]\.u_bank_group[./]g_pair\[(\d)\]\.u_(lower|upper)[./]u_macro$} $name -> index pair half]} {
         fail "bank $name has an unknown name"
         continue
       }
@@ -91,14 +96,12 @@ foreach inst [$block getInsts] {
     fail "[$inst getName] is not fixed ([$inst getPlacementStatus])"
   }
 }
-set overlaps 0
 for {set i 0} {$i < [llength $blocks]} {incr i} {
   set a [[lindex $blocks $i] getBBox]
   for {set j [expr {$i + 1}]} {$j < [llength $blocks]} {incr j} {
     set b [[lindex $blocks $j] getBBox]
     if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
       fail "[[lindex $blocks $i] getName] overlaps [[lindex $blocks $j] getName]"
-      incr overlaps
     }
   }
 }
@@ -222,9 +225,8 @@ foreach inst [$block getInsts] {
 }
 if {$crowded} {
   fail "$crowded cells within keep-outs"
-} else {
-  pass "keep-outs of $keep_out um around macros and tiles"
 }
+pass "keep-outs of $keep_out um around macros and tiles"
 
 # Pin sides: each port on its edge, over the part of the die it serves
 proc pin_box {name} {
@@ -247,7 +249,6 @@ set west_tiles [[dict get $tiles 0] getBBox]
 set east_tiles [[dict get $tiles 4] getBBox]
 set spine [list [$west_tiles xMax] [$east_tiles xMin]]
 set misplaced 0
-set layer_faults 0
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -261,7 +262,6 @@ foreach bterm [$block getBTerms] {
   lassign $placed box layer
   if {[$layer getRoutingLevel] > $top_level} {
     fail "port $name is on [$layer getName], above $top_signal_layer"
-    incr layer_faults
   }
   set edge [edge_of $box]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -296,16 +296,13 @@ foreach bterm [$block getBTerms] {
 }
 if {$misplaced} {
   fail "$misplaced ports off their side"
-} else {
-  pass "pin sides of [llength [$block getBTerms]] ports"
 }
+pass "pin sides of [llength [$block getBTerms]] ports"
 
 # Routing layers: signals up to M7, M8 and M9 for supply only
-set routing_faults 0
 set max_layer [$block getMaxRoutingLayer]
 if {$max_layer != $top_level} {
   fail "the flow routes signals up to level $max_layer, not $top_signal_layer"
-  incr routing_faults
 }
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -314,8 +311,7 @@ foreach net [$block getNets] {
       if {[$wire isVia]} continue
       if {[[$wire getTechLayer] getName] in $supply_layers} {
         fail "signal net [$net getName] has a wire on [[$wire getTechLayer] getName]"
-        incr routing_faults
-      }
+            }
     }
   }
 }
@@ -332,12 +328,9 @@ foreach layer $supply_layers {
   }
   if {!$found} {
     fail "no supply strap on $layer"
-    incr routing_faults
-  }
+    }
 }
-if {!$routing_faults && !$layer_faults} {
-  pass "signals up to $top_signal_layer, supply on [join $supply_layers { and }]"
-}
+pass "signals up to $top_signal_layer, supply on [join $supply_layers { and }]"
 
 if {$failures} {
   puts "check_floorplan_top: FAIL, $failures findings"

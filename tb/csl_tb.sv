@@ -872,9 +872,12 @@ module csl_tb;
     logic [1:0] resp;
     longint accepted;
     axi_read(addr, data, resp, accepted);
-    if (resp != 2'b00 || !counter_ok(kind, data, accepted))
+    if (resp != 2'b00 || !counter_ok(kind, data, accepted)) begin
+      longint zero;
+      zero = last_zero(accepted - 1);
       fail($sformatf("%s reads %0d at edge %0d, bench counts %0d since the last zero at edge %0d", name, data,
-                     accepted, hist(kind, accepted - 1) - hist(kind, last_zero(accepted - 1)), last_zero(accepted - 1)));
+                     accepted, hist(kind, accepted - 1) - hist(kind, zero), zero));
+    end
   endtask
 
   task automatic done_check();
@@ -1029,7 +1032,8 @@ module csl_tb;
     logic [1:0] resp;
     longint accepted;
 
-    $display("[%0d] rst_n for 8 cycles %s", cycle, when);
+    $display("[%0d] rst_n for 8 cycles %s (burst beats %0d and %0d, dispatch valid %02h)", cycle, when, sb_pos[0],
+             sb_pos[1], disp_valid);
     core_reset(8);
 
     // read in the first cycle after rst_n rises, while the core is still in reset
@@ -1050,7 +1054,7 @@ module csl_tb;
 
     // during bursts on both ports and dispatch on some tile
     waited = 0;
-    while (waited < 400 && !(sb_pos[0] > 2 && sb_pos[0] < 12 && sb_pos[1] > 2 && sb_pos[1] < 12 && disp_valid != 0)) begin
+    while (waited < 400 && !(sb_pos[0] inside {[3:11]} && sb_pos[1] inside {[3:11]} && disp_valid != 0)) begin
       step(1);
       waited++;
     end
@@ -1125,10 +1129,10 @@ module csl_tb;
 
     // a write offered through the reset is taken only after it
     $display("[%0d] aresetn with a write offered", cycle);
-    reg_write(REG_SCRATCH, 32'h0BAD_F00D);
+    reg_write(REG_SCRATCH, 32'h5A5A_0F0F);
     align_aclk();
     axi_awaddr = REG_SCRATCH;
-    axi_wdata = 32'h600D_CAFE;
+    axi_wdata = 32'h3C3C_A5A5;
     axi_wstrb = 4'hF;
     axi_awvalid = 1'b1;
     axi_wvalid = 1'b1;
@@ -1148,8 +1152,8 @@ module csl_tb;
       axi_bready = 1'b0;
     end
     ctrl_value = 32'h1;
-    reg_check(REG_SCRATCH, 32'h600D_CAFE, 32'hFFFF_FFFF, "SCRATCH written after aresetn");
-    scratch_value = 32'h600D_CAFE;
+    reg_check(REG_SCRATCH, 32'h3C3C_A5A5, 32'hFFFF_FFFF, "SCRATCH written after aresetn");
+    scratch_value = 32'h3C3C_A5A5;
     counters_check();
     step(200);
 

@@ -15,9 +15,16 @@ read_constraints constraints/csl_tile_func.sdc
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-set site [[lindex [[lindex [[ord::get_db] getLibs] 0] getSites] 0] getName]
-set site_width [expr {[[[lindex [[ord::get_db] getLibs] 0] findSite $site] getWidth] / double($dbu)}]
-set row_height [expr {[[[lindex [[ord::get_db] getLibs] 0] findSite $site] getHeight] / double($dbu)}]
+
+# Row site of the standard cells
+foreach library [[ord::get_db] getLibs] {
+  if {[llength [$library getSites]]} {
+    set site [lindex [$library getSites] 0]
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # Sum the standard-cell area of the netlist
 set cell_area 0.0
@@ -41,7 +48,8 @@ set rows [expr {int(($tile_height - 2 * $margin_y) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 
 # Width from 54% starting utilisation, rounded up to whole 0.432 um steps,
-# the common multiple of the site width and the M5 pitch
+# a multiple of the site width and of the M3 and M5 pitches, so that a
+# mirrored copy keeps its pins on the top's tracks
 set utilisation 0.54
 set width_step 0.432
 set core_width [expr {$cell_area / $utilisation / $core_height}]
@@ -50,13 +58,10 @@ set tile_width [expr {$core_width + 2 * $margin_x}]
 puts [format "floorplan: tile %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
   $tile_width $tile_height $core_width $core_height $rows]
 
-initialize_floorplan -site $site \
+initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $tile_width $tile_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
-
-# Signals and supply on M1 to M6 only
-set_routing_layers -signal M2-M6 -clock M2-M6
 
 # Tie cells each drive one load
 repair_tie_fanout -separation 1.0 [get_lib_pins $tie_low_cell/L]
@@ -68,7 +73,8 @@ repair_tie_fanout -separation 1.0 [get_lib_pins $tie_high_cell/H]
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 puts "floorplan: [llength [get_cells TAP_*]] taps"
 
-# Pin shapes: the layer's width, and long enough for its minimum area
+# Pin shapes: the layer's width, and long enough for its minimum area, in
+# whole 2 nm steps so that the centre stays on the 1 nm grid
 proc pin_size {layer_name} {
   global tech dbu
   set layer [$tech findLayer $layer_name]
@@ -126,7 +132,8 @@ proc bus {name} {
   global block
   set names {}
   foreach bterm [$block getBTerms] {
-    if {[regexp "^${name}(\\\[\\d+\\\])?\$" [$bterm getName]]} {
+    regsub {\[\d+\]$} [$bterm getName] {} base
+    if {$base eq $name} {
       lappend names [$bterm getName]
     }
   }
@@ -161,7 +168,8 @@ set dispatch_start [expr {($tile_height - $dispatch_step * $m4_pitch * [llength 
 place_edge $dispatch_ports west M4 $dispatch_start $dispatch_step
 
 # L1 slice: in on the south edge, out on the north edge, bit i of l1_out
-# right above bit i of l1_in, spread over the core width on M3
+# right above bit i of l1_in, spread over the core width. M3 carries no
+# supply strap, so every bit runs straight through the pin margin.
 set l1_in [bus l1_in]
 set m3_pitch [track_pitch M3]
 set m3_tracks [expr {int($core_width / $m3_pitch)}]

@@ -91,7 +91,7 @@ puts "floorplan: placed [dict size $tiles] tiles"
 
 # Banks: pair 0 in column A with its pins east, pair 1 in column B facing it,
 # mirrored in the east spine; the lower bank holds bits 255:0 and sits south
-set bank_pattern {g_bank\[(\d+)\]\.u_bank_group/g_pair\[(\d)\]\.u_(lower|upper)/u_macro$}
+set bank_pattern {g_bank\[(\d+)\]\.u_bank_group[./]g_pair\[(\d)\]\.u_(lower|upper)[./]u_macro$}
 set banks 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $bank_master} continue
@@ -116,7 +116,7 @@ puts "floorplan: placed $banks banks"
 
 # List macros in the centre channel at the south end, each backed against
 # its column's bank with its pins facing the free width of the channel
-set list_pattern {g_column\[(\d)\]\.u_column/u_list/u_macro$}
+set list_pattern {g_column\[(\d)\]\.u_column[./]u_list[./]u_macro$}
 set lists 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $list_master} continue

@@ -44,10 +44,8 @@ module csl_dispatch
   logic                    load;
   logic                    advance;
 
-  always_comb begin
-    for (int b = 0; b < WAVE_BUFFERS; b++) begin
-      head_buffer[b] = queue_buffer == 4'(b);
-    end
+  for (genvar b = 0; b < WAVE_BUFFERS; b++) begin : g_head
+    assign head_buffer[b] = queue_buffer == 4'(b);
   end
 
   assign source_valid = active | queue_valid;
@@ -79,35 +77,45 @@ module csl_dispatch
     end
   end
 
-  // read two quads of the source buffer
-  logic [WAVE_BUFFERS-1:0][BEATS-1:0] select;
-  logic [1:0][QUAD_BITS+QUAD_INFO_BITS:0] pair;
-  logic [1:0]                         live;
-  logic [HEADER_BITS-1:0]             header;
-  logic [WAVE_QUADS-1:0]              coarse;
+  // read two quads and the header of the source buffer
+  logic [WAVE_BUFFERS:0][1:0][QUAD_BITS+QUAD_INFO_BITS:0] pair_in;
+  logic [WAVE_BUFFERS:0][HEADER_BITS-1:0]                 header_in;
+  logic [WAVE_BUFFERS:0][WAVE_QUADS-1:0]                  coarse_in;
+  logic [1:0]                                             live;
+  logic [WAVE_QUADS-1:0]                                  coarse;
 
-  always_comb begin
-    pair = '0;
-    header = '0;
-    coarse = '0;
-    for (int b = 0; b < WAVE_BUFFERS; b++) begin
-      for (int t = 0; t < BEATS; t++) begin
-        select[b][t] = source_buffer[b] & (source_beat == 2'(t));
-        for (int h = 0; h < 2; h++) begin
-          pair[h] = pair[h] | ({(QUAD_BITS + QUAD_INFO_BITS + 1){select[b][t]}} & buffer_quad[b][2*t+h]);
-        end
-      end
-      header = header | ({HEADER_BITS{source_buffer[b]}} & buffer_header[b]);
-      for (int q = 0; q < WAVE_QUADS; q++) begin
-        coarse[q] = coarse[q] | (source_buffer[b] & buffer_quad[b][q][COARSE_BIT]);
-      end
+  assign pair_in[0] = '0;
+  assign header_in[0] = '0;
+  assign coarse_in[0] = '0;
+
+  for (genvar b = 0; b < WAVE_BUFFERS; b++) begin : g_buffer
+    logic [BEATS:0][1:0][QUAD_BITS+QUAD_INFO_BITS:0] beat_in;
+    logic [WAVE_QUADS-1:0]                          coarse_bits;
+
+    assign beat_in[0] = '0;
+
+    for (genvar t = 0; t < BEATS; t++) begin : g_beat
+      assign beat_in[t+1] = beat_in[t]
+                          | ({(2 * (QUAD_BITS + QUAD_INFO_BITS + 1)){source_buffer[b] & (source_beat == 2'(t))}}
+                             & {buffer_quad[b][2*t+1], buffer_quad[b][2*t]});
     end
-    for (int h = 0; h < 2; h++) begin
-      live[h] = 4'({source_beat, 1'(h)}) < source_count;
+
+    for (genvar q = 0; q < WAVE_QUADS; q++) begin : g_coarse
+      assign coarse_bits[q] = buffer_quad[b][q][COARSE_BIT];
     end
-    for (int q = 0; q < WAVE_QUADS; q++) begin
-      coarse[q] = coarse[q] & (4'(q) < source_count);
-    end
+
+    assign pair_in[b+1] = pair_in[b] | beat_in[BEATS];
+    assign header_in[b+1] = header_in[b] | ({HEADER_BITS{source_buffer[b]}} & buffer_header[b]);
+    assign coarse_in[b+1] = coarse_in[b] | ({WAVE_QUADS{source_buffer[b]}} & coarse_bits);
+  end
+
+  // clear the quads and coarse flags past the wave's count
+  for (genvar h = 0; h < 2; h++) begin : g_live
+    assign live[h] = 4'({source_beat, 1'(h)}) < source_count;
+  end
+
+  for (genvar q = 0; q < WAVE_QUADS; q++) begin : g_count
+    assign coarse[q] = coarse_in[WAVE_BUFFERS][q] & (4'(q) < source_count);
   end
 
   // send the beat
@@ -123,11 +131,11 @@ module csl_dispatch
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      disp_data <= {{QUAD_BITS{live[1]}} & pair[1][QUAD_BITS-1:0], {QUAD_BITS{live[0]}} & pair[0][QUAD_BITS-1:0]};
-      disp_quad <= {{QUAD_INFO_BITS{live[1]}} & pair[1][QUAD_BITS +: QUAD_INFO_BITS],
-                    {QUAD_INFO_BITS{live[0]}} & pair[0][QUAD_BITS +: QUAD_INFO_BITS]};
-      disp_head <= {coarse, source_count, header[2*COORD_BITS-1:COORD_BITS], header[COORD_BITS-1:0],
-                    header[HEADER_BITS-1 -: MATERIAL_BITS]};
+      disp_data <= {{QUAD_BITS{live[1]}} & pair_in[WAVE_BUFFERS][1][QUAD_BITS-1:0],
+                    {QUAD_BITS{live[0]}} & pair_in[WAVE_BUFFERS][0][QUAD_BITS-1:0]};
+      disp_quad <= {{QUAD_INFO_BITS{live[1]}} & pair_in[WAVE_BUFFERS][1][QUAD_BITS +: QUAD_INFO_BITS],
+                    {QUAD_INFO_BITS{live[0]}} & pair_in[WAVE_BUFFERS][0][QUAD_BITS +: QUAD_INFO_BITS]};
+      disp_head <= {coarse, source_count, header_in[WAVE_BUFFERS]};
     end
   end
 

@@ -42,31 +42,29 @@ module csl_match
   assign word = footprint_data;
 
   // compare the four words of each coarse pixel
-  always_comb begin
-    for (int c = 0; c < COARSE_PIXELS; c++) begin
-      uniform[c] = (word[pixel_of(c, 0)] == word[pixel_of(c, 1)])
-                 & (word[pixel_of(c, 0)] == word[pixel_of(c, 2)])
-                 & (word[pixel_of(c, 0)] == word[pixel_of(c, 3)]);
-    end
+  for (genvar c = 0; c < COARSE_PIXELS; c++) begin : g_uniform
+    assign uniform[c] = (word[pixel_of(c, 0)] == word[pixel_of(c, 1)])
+                      & (word[pixel_of(c, 0)] == word[pixel_of(c, 2)])
+                      & (word[pixel_of(c, 0)] == word[pixel_of(c, 3)]);
   end
 
   // match each pixel against the materials of the pass
-  always_comb begin
-    for (int s = 0; s < MATERIALS; s++) begin
-      for (int i = 0; i < PIXELS; i++) begin
-        pixels[s][i] = footprint_valid
-                     & footprint_active[s]
-                     & (word[i][MATERIAL_LSB +: MATERIAL_BITS] == footprint_material[s]);
-      end
-      for (int c = 0; c < COARSE_PIXELS; c++) begin
-        covered[s][c] = pixels[s][pixel_of(c, 0)]
-                      | pixels[s][pixel_of(c, 1)]
-                      | pixels[s][pixel_of(c, 2)]
-                      | pixels[s][pixel_of(c, 3)];
-      end
-      coarse[s] = (covered[s] != '0) & ((covered[s] & ~uniform) == '0);
-      count[s] = coarse[s] ? 3'd1 : 3'($countones(covered[s]));
+  for (genvar s = 0; s < MATERIALS; s++) begin : g_slot
+    for (genvar i = 0; i < PIXELS; i++) begin : g_pixel
+      assign pixels[s][i] = footprint_valid
+                          & footprint_active[s]
+                          & (word[i][MATERIAL_LSB +: MATERIAL_BITS] == footprint_material[s]);
     end
+
+    for (genvar c = 0; c < COARSE_PIXELS; c++) begin : g_coarse
+      assign covered[s][c] = pixels[s][pixel_of(c, 0)]
+                           | pixels[s][pixel_of(c, 1)]
+                           | pixels[s][pixel_of(c, 2)]
+                           | pixels[s][pixel_of(c, 3)];
+    end
+
+    assign coarse[s] = (covered[s] != '0) & ((covered[s] & ~uniform) == '0);
+    assign count[s] = coarse[s] ? 3'd1 : 3'($countones(covered[s]));
   end
 
   always_ff @(posedge clk) begin

@@ -17,7 +17,6 @@ module csl_quad_former
   input  logic [MATERIALS-1:0]                    match_coarse,
   input  logic [MATERIALS-1:0][2:0]               match_count,
 
-  output logic                                    former_valid,
   output logic                                    former_last,
   output logic [MATERIALS-1:0][MATERIAL_BITS-1:0] former_material,
   output logic [COORD_BITS-1:0]                   former_x,
@@ -51,63 +50,58 @@ module csl_quad_former
   assign word = match_data;
 
   // gather the lanes of each coarse pixel
-  always_comb begin
-    for (int c = 0; c < COARSE_PIXELS; c++) begin
-      for (int l = 0; l < LANES; l++) begin
-        fine_data[c][WORD_BITS*l +: WORD_BITS] = word[pixel_of(c, l)];
-        coarse_data[WORD_BITS*c +: WORD_BITS] = word[pixel_of(c, 0)];
-      end
+  for (genvar c = 0; c < COARSE_PIXELS; c++) begin : g_gather
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign fine_data[c][WORD_BITS*l +: WORD_BITS] = word[pixel_of(c, l)];
     end
+    assign coarse_data[WORD_BITS*c +: WORD_BITS] = word[pixel_of(c, 0)];
   end
 
-  always_comb begin
-    for (int s = 0; s < MATERIALS; s++) begin
-      for (int c = 0; c < COARSE_PIXELS; c++) begin
-        for (int l = 0; l < LANES; l++) begin
-          fine_info[s][c][6 + l] = match_pixels[s][pixel_of(c, l)];
-        end
-        fine_info[s][c][5:2] = match_number;
-        fine_info[s][c][1:0] = 2'(c);
+  for (genvar s = 0; s < MATERIALS; s++) begin : g_slot
+    for (genvar c = 0; c < COARSE_PIXELS; c++) begin : g_info
+      for (genvar l = 0; l < LANES; l++) begin : g_mask
+        assign fine_info[s][c][6 + l] = match_pixels[s][pixel_of(c, l)];
       end
-      coarse_info[s] = {match_covered[s], match_number, 2'b00};
+      assign fine_info[s][c][5:2] = match_number;
+      assign fine_info[s][c][1:0] = 2'(c);
     end
-  end
 
-  // place the k-th covered coarse pixel in quad k
-  always_comb begin
-    for (int s = 0; s < MATERIALS; s++) begin
-      for (int k = 0; k < COARSE_PIXELS; k++) begin
-        for (int c = 0; c < COARSE_PIXELS; c++) begin
-          select[s][k][c] = ~match_coarse[s]
-                          & match_covered[s][c]
-                          & ($countones(match_covered[s] & COARSE_PIXELS'((1 << c) - 1)) == k);
-        end
-      end
-    end
-  end
+    assign coarse_info[s] = {match_covered[s], match_number, 2'b00};
 
-  always_comb begin
-    for (int s = 0; s < MATERIALS; s++) begin
-      for (int k = 0; k < COARSE_PIXELS; k++) begin
-        quad_data[s][k] = '0;
-        quad_info[s][k] = '0;
-        for (int c = k; c < COARSE_PIXELS; c++) begin
-          quad_data[s][k] = quad_data[s][k] | ({QUAD_BITS{select[s][k][c]}} & fine_data[c]);
-          quad_info[s][k] = quad_info[s][k] | ({QUAD_INFO_BITS{select[s][k][c]}} & fine_info[s][c]);
+    // place the k-th covered coarse pixel in quad k
+    for (genvar k = 0; k < COARSE_PIXELS; k++) begin : g_quad
+      logic [COARSE_PIXELS-1:0][QUAD_BITS-1:0]      taken_data;
+      logic [COARSE_PIXELS-1:0][QUAD_INFO_BITS-1:0] taken_info;
+
+      for (genvar c = 0; c < COARSE_PIXELS; c++) begin : g_source
+        if (c >= k) begin : g_reach
+          assign select[s][k][c] = ~match_coarse[s]
+                                 & match_covered[s][c]
+                                 & ($countones(match_covered[s] & COARSE_PIXELS'((1 << c) - 1)) == k);
+        end else begin : g_short
+          assign select[s][k][c] = 1'b0;
         end
+        assign taken_data[c] = {QUAD_BITS{select[s][k][c]}} & fine_data[c];
+        assign taken_info[c] = {QUAD_INFO_BITS{select[s][k][c]}} & fine_info[s][c];
       end
-      quad_data[s][0] = quad_data[s][0] | ({QUAD_BITS{match_coarse[s]}} & coarse_data);
-      quad_info[s][0] = quad_info[s][0] | ({QUAD_INFO_BITS{match_coarse[s]}} & coarse_info[s]);
+
+      if (k == 0) begin : g_first
+        assign quad_data[s][k] = taken_data[0] | taken_data[1] | taken_data[2] | taken_data[3]
+                               | ({QUAD_BITS{match_coarse[s]}} & coarse_data);
+        assign quad_info[s][k] = taken_info[0] | taken_info[1] | taken_info[2] | taken_info[3]
+                               | ({QUAD_INFO_BITS{match_coarse[s]}} & coarse_info[s]);
+      end else begin : g_other
+        assign quad_data[s][k] = taken_data[0] | taken_data[1] | taken_data[2] | taken_data[3];
+        assign quad_info[s][k] = taken_info[0] | taken_info[1] | taken_info[2] | taken_info[3];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      former_valid <= 1'b0;
       former_last <= 1'b0;
       former_count <= '0;
     end else begin
-      former_valid <= match_valid;
       former_last <= match_valid & match_last;
       former_count <= match_count;
     end

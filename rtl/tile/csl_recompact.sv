@@ -43,19 +43,13 @@ module csl_recompact
   localparam int DEPTH = WAVE_BUFFERS;
   localparam int TAKEN_BITS = $clog2(MATERIALS + 1);
 
-  function automatic logic [3:0] encode(logic [WAVE_BUFFERS-1:0] onehot);
-    encode = '0;
-    for (int b = 0; b < WAVE_BUFFERS; b++) begin
-      encode = encode | ({4{onehot[b]}} & 4'(b));
-    end
-  endfunction
-
   // open wave of each material slot
   logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] open_buffer;
 
   // pool state
   logic [WAVE_BUFFERS-1:0]                free;
   logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] candidate;
+  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] spare;
 
   // closing-order queue
   logic [DEPTH-1:0][3:0]                  queue_entry_buffer;
@@ -79,39 +73,35 @@ module csl_recompact
   // offsets are registered here and the append itself starts from flops.
   logic [MATERIALS-1:0][2:0]              pointer_next;
   logic [MATERIALS-1:0][3:0]              end_next;
-  logic [MATERIALS-1:0]                   full_next;
   logic [MATERIALS-1:0]                   spill_next;
   logic [MATERIALS-1:0]                   needs_next;
   logic [MATERIALS-1:0][TAKEN_BITS-1:0]   rank_next;
-  logic [TAKEN_BITS-1:0]                  taken_next;
   logic [MATERIALS-1:0][WAVE_QUADS-1:0]   first_write_next;
   logic [MATERIALS-1:0][WAVE_QUADS-1:0]   second_write_next;
   logic [PUSHES-1:0]                      push_valid_next;
   logic [PUSHES-1:0][2:0]                 push_offset_next;
-  logic [2:0]                             pushes_next;
 
-  always_comb begin
-    taken_next = '0;
-    for (int s = 0; s < MATERIALS; s++) begin
-      pointer_next[s] = former_last ? 3'd0 : wave_end[s][2:0];
-      end_next[s] = 4'(pointer_next[s]) + 4'(match_count[s]);
-      full_next[s] = end_next[s] >= 4'(WAVE_QUADS);
-      spill_next[s] = end_next[s] > 4'(WAVE_QUADS);
-      needs_next[s] = (match_count[s] != 3'd0) & ((pointer_next[s] == 3'd0) | spill_next[s]);
-      rank_next[s] = taken_next;
-      taken_next = taken_next + TAKEN_BITS'(needs_next[s]);
-      for (int j = 0; j < WAVE_QUADS; j++) begin
-        first_write_next[s][j] = (4'(j) >= 4'(pointer_next[s])) & (4'(j) < end_next[s]);
-        second_write_next[s][j] = 4'(j + WAVE_QUADS) < end_next[s];
-      end
-      push_valid_next[2*s] = full_next[s];
-      push_valid_next[2*s+1] = match_last & (end_next[s][2:0] != 3'd0);
-    end
-    pushes_next = '0;
-    for (int p = 0; p < PUSHES; p++) begin
-      push_offset_next[p] = pushes_next;
-      pushes_next = pushes_next + 3'(push_valid_next[p]);
-    end
+  for (genvar s = 0; s < MATERIALS; s++) begin : g_ahead
+    assign pointer_next[s] = former_last ? 3'd0 : wave_end[s][2:0];
+    assign end_next[s] = 4'(pointer_next[s]) + 4'(match_count[s]);
+    assign spill_next[s] = end_next[s] > 4'(WAVE_QUADS);
+    assign needs_next[s] = (match_count[s] != 3'd0) & ((pointer_next[s] == 3'd0) | spill_next[s]);
+    assign rank_next[s] = TAKEN_BITS'($countones(needs_next & MATERIALS'((1 << s) - 1)));
+    assign push_valid_next[2*s] = end_next[s] >= 4'(WAVE_QUADS);
+    assign push_valid_next[2*s+1] = match_last & (end_next[s][2:0] != 3'd0);
+
+    // positions below the wave end and not below the pointer
+    logic [2*WAVE_QUADS-1:0] below_end;
+    logic [WAVE_QUADS-1:0]   below_pointer;
+
+    assign below_end = (2*WAVE_QUADS)'((1 << end_next[s]) - 1);
+    assign below_pointer = WAVE_QUADS'((1 << pointer_next[s]) - 1);
+    assign first_write_next[s] = below_end[WAVE_QUADS-1:0] & ~below_pointer;
+    assign second_write_next[s] = below_end[2*WAVE_QUADS-1:WAVE_QUADS];
+  end
+
+  for (genvar p = 0; p < PUSHES; p++) begin : g_push_offset
+    assign push_offset_next[p] = 3'($countones(push_valid_next & PUSHES'((1 << p) - 1)));
   end
 
   always_ff @(posedge clk) begin
@@ -133,86 +123,89 @@ module csl_recompact
       spill <= spill_next;
       needs_buffer <= needs_next;
       rank <= rank_next;
-      taken <= taken_next;
+      taken <= TAKEN_BITS'($countones(needs_next));
       first_write <= first_write_next;
       second_write <= second_write_next;
       push_valid <= push_valid_next;
       push_offset <= push_offset_next;
-      pushes <= pushes_next;
+      pushes <= 3'($countones(push_valid_next));
     end
   end
 
   // take pool buffers in slot order
-  logic [MATERIALS-1:0]                   is_open;
   logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] new_buffer;
   logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] first_buffer;
   logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] last_buffer;
   logic [MATERIALS-1:0][ROTATION-1:0][ENTRY_BITS-1:0] rotated;
-  logic [WAVE_BUFFERS-1:0]                allocated;
 
-  always_comb begin
-    for (int s = 0; s < MATERIALS; s++) begin
-      is_open[s] = wave_fill[s] != 3'd0;
-      new_buffer[s] = '0;
-      for (int r = 0; r < MATERIALS; r++) begin
-        new_buffer[s] = new_buffer[s] | ({WAVE_BUFFERS{needs_buffer[s] & (rank[s] == TAKEN_BITS'(r))}} & candidate[r]);
+  for (genvar s = 0; s < MATERIALS; s++) begin : g_take
+    logic [MATERIALS:0][WAVE_BUFFERS-1:0] choice;
+
+    assign choice[0] = '0;
+
+    for (genvar r = 0; r < MATERIALS; r++) begin : g_rank
+      assign choice[r+1] = choice[r] | ({WAVE_BUFFERS{rank[s] == TAKEN_BITS'(r)}} & candidate[r]);
+    end
+
+    assign new_buffer[s] = {WAVE_BUFFERS{needs_buffer[s]}} & choice[MATERIALS];
+    assign first_buffer[s] = (wave_fill[s] != 3'd0) ? open_buffer[s] : new_buffer[s];
+    assign last_buffer[s] = spill[s] ? new_buffer[s] : first_buffer[s];
+
+    // rotate the quads by the wave pointer, modulo four
+    for (genvar m = 0; m < ROTATION; m++) begin : g_rotate
+      logic [ROTATION-1:0][ENTRY_BITS-1:0] source;
+
+      for (genvar k = 0; k < ROTATION; k++) begin : g_source
+        assign source[k] = {ENTRY_BITS{wave_fill[s][1:0] == 2'((m - k) & (ROTATION - 1))}}
+                         & {former_coarse[s], former_info[s][k], former_data[s][k]};
       end
-      first_buffer[s] = is_open[s] ? open_buffer[s] : new_buffer[s];
-      last_buffer[s] = spill[s] ? new_buffer[s] : first_buffer[s];
+
+      assign rotated[s][m] = source[0] | source[1] | source[2] | source[3];
+    end
+
+    // the issue rule guarantees a candidate for every buffer taken
+    always_ff @(posedge clk) begin
+      assert (!reset_n || !needs_buffer[s] || new_buffer[s] != '0);
     end
   end
 
-  // rotate each slot's quads by the wave pointer, modulo four
-  always_comb begin
-    for (int s = 0; s < MATERIALS; s++) begin
-      for (int m = 0; m < ROTATION; m++) begin
-        rotated[s][m] = '0;
-        for (int k = 0; k < ROTATION; k++) begin
-          rotated[s][m] = rotated[s][m]
-                        | ({ENTRY_BITS{wave_fill[s][1:0] == 2'((m - k) & (ROTATION - 1))}}
-                           & {former_coarse[s], former_info[s][k], former_data[s][k]});
-        end
-      end
-    end
+  always_ff @(posedge clk) begin
+    open_buffer <= last_buffer;
   end
 
   // write the buffers, each position behind its own clock gate
-  logic [WAVE_BUFFERS-1:0][MATERIALS-1:0]  owner;
-  logic [WAVE_BUFFERS-1:0][WAVE_QUADS-1:0] write;
-  logic [WAVE_BUFFERS-1:0][ROTATION-1:0][ENTRY_BITS-1:0] write_entry;
-  logic [WAVE_BUFFERS-1:0][HEADER_BITS-1:0] write_header;
-
-  always_comb begin
-    for (int b = 0; b < WAVE_BUFFERS; b++) begin
-      write[b] = '0;
-      write_entry[b] = '0;
-      write_header[b] = {{MATERIAL_BITS{1'b0}}, former_y, former_x};
-      for (int s = 0; s < MATERIALS; s++) begin
-        owner[b][s] = first_buffer[s][b] | new_buffer[s][b];
-        write[b] = write[b]
-                 | ({WAVE_QUADS{first_buffer[s][b]}} & first_write[s])
-                 | ({WAVE_QUADS{new_buffer[s][b] & spill[s]}} & second_write[s]);
-        write_entry[b] = write_entry[b] | ({(ROTATION * ENTRY_BITS){owner[b][s]}} & rotated[s]);
-        write_header[b][HEADER_BITS-1 -: MATERIAL_BITS] = write_header[b][HEADER_BITS-1 -: MATERIAL_BITS]
-                                                        | ({MATERIAL_BITS{owner[b][s]}} & former_material[s]);
-      end
-    end
-  end
-
   for (genvar b = 0; b < WAVE_BUFFERS; b++) begin : g_buffer
+    logic [MATERIALS-1:0]                           owner;
+    logic [MATERIALS:0][WAVE_QUADS-1:0]             write;
+    logic [MATERIALS:0][ROTATION-1:0][ENTRY_BITS-1:0] entry_in;
+    logic [MATERIALS:0][MATERIAL_BITS-1:0]          material_in;
+
+    assign write[0] = '0;
+    assign entry_in[0] = '0;
+    assign material_in[0] = '0;
+
+    for (genvar s = 0; s < MATERIALS; s++) begin : g_slot
+      assign owner[s] = first_buffer[s][b] | new_buffer[s][b];
+      assign write[s+1] = write[s]
+                        | ({WAVE_QUADS{first_buffer[s][b]}} & first_write[s])
+                        | ({WAVE_QUADS{new_buffer[s][b] & spill[s]}} & second_write[s]);
+      assign entry_in[s+1] = entry_in[s] | ({(ROTATION * ENTRY_BITS){owner[s]}} & rotated[s]);
+      assign material_in[s+1] = material_in[s] | ({MATERIAL_BITS{owner[s]}} & former_material[s]);
+    end
+
     for (genvar j = 0; j < WAVE_QUADS; j++) begin : g_position
       logic                  position_clk;
       logic [ENTRY_BITS-1:0] entry;
 
       csl_clock_gate u_gate (
         .clk       (clk),
-        .enable    (write[b][j]),
+        .enable    (write[MATERIALS][j]),
         .scan_en   (scan_en),
         .gated_clk (position_clk)
       );
 
       always_ff @(posedge position_clk) begin
-        entry <= write_entry[b][j % ROTATION];
+        entry <= entry_in[MATERIALS][j % ROTATION];
       end
 
       assign buffer_quad[b][j] = entry;
@@ -222,7 +215,7 @@ module csl_recompact
         logic [HEADER_BITS-1:0] header;
 
         always_ff @(posedge position_clk) begin
-          header <= write_header[b];
+          header <= {former_y, former_x, material_in[MATERIALS]};
         end
 
         assign buffer_header[b] = header;
@@ -230,64 +223,69 @@ module csl_recompact
     end
   end
 
-  always_ff @(posedge clk) begin
-    open_buffer <= last_buffer;
-  end
-
-  // Next candidates: those not taken, then the lowest free buffers that are
-  // not candidates yet. Valid candidates always form a prefix of the list. A
-  // buffer released in this cycle is offered from the cycle after next, which
-  // the issue rule allows for.
+  // Buffers are taken from a short candidate list, refilled from a spare
+  // list, which in turn is refilled by a search of the free buffers that are
+  // in neither list. Valid entries always form a prefix of each list. A
+  // released buffer reaches the candidates two cycles later at the
+  // earliest, which the issue rule allows for.
+  logic [WAVE_BUFFERS-1:0]                allocated;
   logic [WAVE_BUFFERS-1:0]                others;
-  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] spare;
-  logic [WAVE_BUFFERS-1:0][3:0]           seen;
   logic [TAKEN_BITS-1:0]                  offered;
-  logic [MATERIALS:0][MATERIALS-1:0][WAVE_BUFFERS-1:0] merged;
+  logic [TAKEN_BITS-1:0]                  spares;
+  logic [TAKEN_BITS-1:0]                  remaining;
+  logic [TAKEN_BITS-1:0]                  promoted;
+  logic [MATERIALS-1:0]                   offered_flag;
+  logic [MATERIALS-1:0]                   spare_flag;
+  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] found;
   logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] next_candidate;
+  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] next_spare;
 
   always_comb begin
     others = free;
     allocated = '0;
-    offered = '0;
-    for (int s = 0; s < MATERIALS; s++) begin
-      others = others & ~candidate[s];
-      allocated = allocated | new_buffer[s];
-      offered = offered + TAKEN_BITS'(candidate[s] != '0);
+    for (int r = 0; r < MATERIALS; r++) begin
+      others = others & ~candidate[r] & ~spare[r];
+      allocated = allocated | new_buffer[r];
+      offered_flag[r] = candidate[r] != '0;
+      spare_flag[r] = spare[r] != '0;
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < WAVE_BUFFERS; b++) begin
-      seen[b] = 4'($countones(others & WAVE_BUFFERS'((1 << b) - 1)));
-      for (int r = 0; r < MATERIALS; r++) begin
-        spare[r][b] = others[b] & (seen[b] == 4'(r));
-      end
+  assign offered = TAKEN_BITS'($countones(offered_flag));
+  assign spares = TAKEN_BITS'($countones(spare_flag));
+  assign remaining = offered - taken;
+  assign promoted = (4'(remaining) + 4'(spares) >= 4'(MATERIALS)) ? TAKEN_BITS'(MATERIALS) - remaining : spares;
+
+  // search the lowest free buffers in neither list
+  for (genvar b = 0; b < WAVE_BUFFERS; b++) begin : g_search
+    logic [3:0] seen;
+
+    assign seen = 4'($countones(others & WAVE_BUFFERS'((1 << b) - 1)));
+
+    for (genvar r = 0; r < MATERIALS; r++) begin : g_rank
+      assign found[r][b] = others[b] & (seen == 4'(r));
     end
   end
 
-  // prepare the list for every number of buffers taken in this cycle
-  always_comb begin
-    for (int t = 0; t <= MATERIALS; t++) begin
-      for (int i = 0; i < MATERIALS; i++) begin
-        merged[t][i] = '0;
-        for (int a = 0; a < MATERIALS; a++) begin
-          if (a == t + i) begin
-            merged[t][i] = merged[t][i] | ({WAVE_BUFFERS{4'(a) < 4'(offered)}} & candidate[a]);
-          end
-        end
-        for (int r = 0; r < MATERIALS; r++) begin
-          merged[t][i] = merged[t][i]
-                       | ({WAVE_BUFFERS{4'(offered) + 4'(r) == 4'(t + i)}} & spare[r]);
-        end
-      end
-    end
-  end
+  // shift both lists by what was taken
+  for (genvar i = 0; i < MATERIALS; i++) begin : g_list
+    logic [MATERIALS:0][WAVE_BUFFERS-1:0] candidate_in;
+    logic [MATERIALS:0][WAVE_BUFFERS-1:0] spare_in;
 
-  always_comb begin
-    next_candidate = '0;
-    for (int t = 0; t <= MATERIALS; t++) begin
-      next_candidate = next_candidate | ({(MATERIALS * WAVE_BUFFERS){taken == TAKEN_BITS'(t)}} & merged[t]);
+    assign candidate_in[0] = '0;
+    assign spare_in[0] = '0;
+
+    for (genvar a = 0; a < MATERIALS; a++) begin : g_entry
+      assign candidate_in[a+1] = candidate_in[a]
+                               | ({WAVE_BUFFERS{4'(taken) + 4'(i) == 4'(a)}} & candidate[a])
+                               | ({WAVE_BUFFERS{4'(taken) + 4'(i) == 4'(offered) + 4'(a)}} & spare[a]);
+      assign spare_in[a+1] = spare_in[a]
+                           | ({WAVE_BUFFERS{4'(promoted) + 4'(i) == 4'(a)}} & spare[a])
+                           | ({WAVE_BUFFERS{4'(promoted) + 4'(i) == 4'(spares) + 4'(a)}} & found[a]);
     end
+
+    assign next_candidate[i] = candidate_in[MATERIALS];
+    assign next_spare[i] = spare_in[MATERIALS];
   end
 
   logic [3:0] used_after;
@@ -300,46 +298,67 @@ module csl_recompact
       buffers_used <= '0;
       for (int r = 0; r < MATERIALS; r++) begin
         candidate[r] <= WAVE_BUFFERS'(1) << r;
+        spare[r] <= WAVE_BUFFERS'(1) << (MATERIALS + r);
       end
     end else begin
       free <= (free & ~allocated) | ({WAVE_BUFFERS{release_valid}} & release_buffer);
       buffers_used <= release_valid ? used_after - 4'd1 : used_after;
       candidate <= next_candidate;
+      spare <= next_spare;
     end
   end
 
   // closing order: full wave, then end-of-pass wave, slot by slot
-  logic [PUSHES-1:0][3:0]   push_buffer;
-  logic [PUSHES-1:0][3:0]   push_count;
-  logic [PUSHES-1:0][3:0]   push_place;
-  logic [DEPTH:0]           arrive;
-  logic [DEPTH:0][3:0]      arrive_buffer;
-  logic [DEPTH:0][3:0]      arrive_count;
+  logic [PUSHES-1:0][WAVE_BUFFERS-1:0] push_onehot;
+  logic [PUSHES-1:0][3:0]              push_buffer;
+  logic [PUSHES-1:0][3:0]              push_count;
+  logic [PUSHES-1:0][3:0]              push_place;
 
-  always_comb begin
-    for (int s = 0; s < MATERIALS; s++) begin
-      push_buffer[2*s] = encode(open_buffer[s]);
-      push_count[2*s] = 4'(WAVE_QUADS);
-      push_buffer[2*s+1] = encode(last_buffer[s]);
-      push_count[2*s+1] = 4'(wave_end[s][2:0]);
+  for (genvar s = 0; s < MATERIALS; s++) begin : g_close
+    assign push_onehot[2*s] = open_buffer[s];
+    assign push_count[2*s] = 4'(WAVE_QUADS);
+    assign push_onehot[2*s+1] = last_buffer[s];
+    assign push_count[2*s+1] = 4'(wave_end[s][2:0]);
+  end
+
+  for (genvar p = 0; p < PUSHES; p++) begin : g_push
+    logic [WAVE_BUFFERS:0][3:0] code;
+
+    assign code[0] = '0;
+
+    for (genvar b = 0; b < WAVE_BUFFERS; b++) begin : g_encode
+      assign code[b+1] = code[b] | ({4{push_onehot[p][b]}} & 4'(b));
     end
-    for (int p = 0; p < PUSHES; p++) begin
-      push_place[p] = queue_size + 4'(push_offset[p]);
-    end
+
+    assign push_buffer[p] = code[WAVE_BUFFERS];
+    assign push_place[p] = queue_size + 4'(push_offset[p]);
   end
 
   // place of each arriving wave counted before a pop
-  always_comb begin
-    for (int i = 0; i <= DEPTH; i++) begin
-      arrive[i] = 1'b0;
-      arrive_buffer[i] = '0;
-      arrive_count[i] = '0;
-      for (int p = 0; p < PUSHES; p++) begin
-        arrive[i] = arrive[i] | (push_valid[p] & (push_place[p] == 4'(i)));
-        arrive_buffer[i] = arrive_buffer[i] | ({4{push_valid[p] & (push_place[p] == 4'(i))}} & push_buffer[p]);
-        arrive_count[i] = arrive_count[i] | ({4{push_valid[p] & (push_place[p] == 4'(i))}} & push_count[p]);
-      end
+  logic [DEPTH-1:0]    arrive;
+  logic [DEPTH:0][3:0] arrive_buffer;
+  logic [DEPTH:0][3:0] arrive_count;
+
+  for (genvar i = 0; i <= DEPTH; i++) begin : g_arrive
+    logic [PUSHES-1:0]        lands;
+    logic [PUSHES:0][3:0]     buffer_in;
+    logic [PUSHES:0][3:0]     count_in;
+
+    assign buffer_in[0] = '0;
+    assign count_in[0] = '0;
+
+    for (genvar p = 0; p < PUSHES; p++) begin : g_push
+      assign lands[p] = push_valid[p] & (push_place[p] == 4'(i));
+      assign buffer_in[p+1] = buffer_in[p] | ({4{lands[p]}} & push_buffer[p]);
+      assign count_in[p+1] = count_in[p] | ({4{lands[p]}} & push_count[p]);
     end
+
+    if (i < DEPTH) begin : g_flag
+      assign arrive[i] = lands != '0;
+    end
+
+    assign arrive_buffer[i] = buffer_in[PUSHES];
+    assign arrive_count[i] = count_in[PUSHES];
   end
 
   // The pop arrives late from the dispatch port, so both outcomes are
@@ -349,17 +368,16 @@ module csl_recompact
   logic [DEPTH-1:0][3:0] shift_buffer;
   logic [DEPTH-1:0][3:0] shift_count;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      stay_buffer[i] = arrive[i] ? arrive_buffer[i] : queue_entry_buffer[i];
-      stay_count[i] = arrive[i] ? arrive_count[i] : queue_entry_count[i];
-      if (i + 1 < DEPTH) begin
-        shift_buffer[i] = arrive[i+1] ? arrive_buffer[i+1] : queue_entry_buffer[i+1];
-        shift_count[i] = arrive[i+1] ? arrive_count[i+1] : queue_entry_count[i+1];
-      end else begin
-        shift_buffer[i] = arrive_buffer[i+1];
-        shift_count[i] = arrive_count[i+1];
-      end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign stay_buffer[i] = arrive[i] ? arrive_buffer[i] : queue_entry_buffer[i];
+    assign stay_count[i] = arrive[i] ? arrive_count[i] : queue_entry_count[i];
+
+    if (i + 1 < DEPTH) begin : g_inner
+      assign shift_buffer[i] = arrive[i+1] ? arrive_buffer[i+1] : queue_entry_buffer[i+1];
+      assign shift_count[i] = arrive[i+1] ? arrive_count[i+1] : queue_entry_count[i+1];
+    end else begin : g_tail
+      assign shift_buffer[i] = arrive_buffer[i+1];
+      assign shift_count[i] = arrive_count[i+1];
     end
   end
 

@@ -76,7 +76,6 @@ module csl_tile
   logic [MATERIALS-1:0][2:0]               match_count;
 
   // quad former stage
-  logic                                    former_valid;
   logic                                    former_last;
   logic [MATERIALS-1:0][MATERIAL_BITS-1:0] former_material;
   logic [COORD_BITS-1:0]                   former_x;
@@ -125,8 +124,6 @@ module csl_tile
     .match_valid        (match_valid),
     .match_last         (match_last),
     .match_count        (match_count),
-    .former_valid       (former_valid),
-    .former_last        (former_last),
     .former_count       (former_count),
     .buffers_used       (buffers_used),
     .wave_fill          (wave_fill),
@@ -192,7 +189,6 @@ module csl_tile
     .match_covered      (match_covered),
     .match_coarse       (match_coarse),
     .match_count        (match_count),
-    .former_valid       (former_valid),
     .former_last        (former_last),
     .former_material    (former_material),
     .former_x           (former_x),
