@@ -16,7 +16,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_load 20 [get_ports {l2_0_ready l2_1_ready}]
 set_load 5 [get_ports {disp_*_valid disp_*_data[*] disp_*_quad[*] disp_*_head[*] disp_*_last}]
 set_load 10 [get_ports {l1_0_out[*] l1_1_out[*]}]
-set_load 10 [get_ports {axi_*ready axi_*valid axi_*resp[*] axi_rdata[*]}]
+set_load 10 [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
 set_load 10 [get_ports {scan_out[*] scan_tile_out[*]}]
 
 # Port budgets count from the mean clock arrival at the registers

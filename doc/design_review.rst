@@ -41,9 +41,9 @@ R8   medium   ``cells = 50000`` (tile) and ``28000`` (top) No change: the cell c
               read as a relaxation.                        that choose ``MATERIALS``, not bars. The     in ``runs/``. Floorplan check in CI.
                                                            floorplan check holds utilization at 54%.
 R9   high     Three buffers per material do not keep pace  ``MATERIALS`` is 3 and the tile has a pool   Bench ``+test=uneven``: FIGURE
-              for uneven materials inside the 16-wave      of ten wave buffers shared by the material   ``uneven_pixels_per_cycle`` at least 32.0.
-              bound: one material of 57 quads and seven of slots. The cycle model gives 63.2 cycles     Cycle model.
-              one took at least 67 cycles of the 64.       for that screen tile.
+              for uneven materials inside the 16-wave      of twelve wave buffers shared by the         ``uneven_pixels_per_cycle`` at least 32.0.
+              bound: one material of 57 quads and seven of material slots. The cycle model gives 60.2   Cycle model.
+              one took at least 67 cycles of the 64.       cycles for that screen tile.
 R10  high     The tile idled at every pair swap: the next  The tile asks for its next descriptor during Bench ``+test=workload`` over a window long
               descriptor was released only after the swap, the last pass of the current one, and pairs  enough to pass through every slot of every
               so a tile needed 258 cycles for work that    are chosen per burst, so no swap waits for   tile several times.

@@ -171,55 +171,58 @@ are timed as such, without exceptions.
 Wave storage and the issue rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The wave storage is a pool of ``WAVE_BUFFERS`` = 10 buffers of eight quads,
+The wave storage is a pool of ``WAVE_BUFFERS`` = 12 buffers of eight quads,
 shared by the material slots. A slot takes a free buffer when its first quad
 of a wave arrives; the buffer returns to the pool after its fourth beat has
 been sent. Closed waves wait in a queue of buffer numbers in closing order.
 
 The issue stage starts a footprint only when the pool can take every quad
 that may still arrive. For each material slot the pending quads are the exact
-counts of the footprints in the quad-former stage and the stage after it,
-plus four for each footprint in the bank, footprint-register and match
-stages and four for the footprint being issued. The rule is evaluated from
-registered counts, which is why the match stage's footprint is still
-reserved at four. Pending quads of the pass that owns the slot's open wave
-may use the free lanes of that wave; pending quads of the next pass may not,
-because the open wave closes first. The condition is
+counts of the footprints in the match and later stages, plus four for each
+footprint that is not yet counted: the one being issued, the one in the
+request register, the one on ``id_data`` and the one in the footprint
+register. Pending quads of the pass that owns the slot's open wave may use
+the free lanes of that wave; pending quads of the next pass may not, because
+the open wave closes first. The condition is
 
   buffers in use + sum over slots of
   ( ceil(max(0, pending_same - free lanes of the open wave) / 8)
-  + ceil(pending_next / 8) ) <= 10
+  + ceil(pending_next / 8) ) <= 12
 
-Because quads are counted exactly one stage after the match, worst-case
-reservation covers only the four footprints whose counts are not yet
-registered.
+The rule is evaluated over two cycles: the lane sums for both outcomes of the
+current decision are formed in the cycle before, and the exact count from the
+match stage corrects them in the decision cycle. A buffer returns to the pool
+when its fourth beat is loaded into the dispatch output register.
 
 Sizing
 ~~~~~~
 
 The choice of ``MATERIALS`` and of the storage was made with a cycle model
 of this pipeline (``model/tile_cycle_model.py``, run with its defaults: 40
-screen tiles, seed 1). It gives cycles per screen tile with eight materials
-and dispatch always ready, startup included:
+screen tiles, seed 1, four uncounted footprints). It gives cycles per screen
+tile with eight materials and dispatch always ready, startup included:
 
-==============================  ==================  ==================  ============
-Screen tile                     MATERIALS 2,        MATERIALS 3,        MATERIALS 3,
-                                3 buffers a slot    3 buffers a slot    pool of 10
-==============================  ==================  ==================  ============
-eight materials of 8 coarse     74.7                57.7                52.8
-pixels, shuffled
-one material of 57 coarse       86.2                70.2                63.2
+=========================  ===========  ===========  ===========  ===========
+Screen tile                MATERIALS 2  MATERIALS 3  MATERIALS 3  MATERIALS 3
+                           3 a slot     3 a slot     pool of 10   pool of 12
+=========================  ===========  ===========  ===========  ===========
+eight materials of 8       74.7         57.7         52.8         48.3
+coarse pixels, shuffled
+one material of 57 coarse  86.2         70.2         63.2         60.2
 pixels and seven of 1
-random split of 64 coarse       82.3                66.0                56.4
-pixels
-==============================  ==================  ==================  ============
+the same, shuffled         91.0         75.0         64.6         60.2
+random split of 64         82.6         66.0         55.9         50.4
+coarse pixels
+=========================  ===========  ===========  ===========  ===========
 
 A tile must finish a screen tile in 64 cycles to keep the fill rate. With two
 materials a pass it misses even for evenly sized materials. With three
-materials a pass and three buffers for each slot, uneven screen tiles within
-the 16-wave bound still slow the fill ports. With three materials a pass and
-a pool of ten buffers shared by the slots, every case above keeps pace.
-The cost is more cells in the tile (see the synthesis record in ``runs/``).
+materials a pass, three buffers for each slot miss on uneven screen tiles
+within the 16-wave bound, and a shared pool of ten buffers misses on the
+shuffled uneven one (the RTL measured 65.9 cycles there). A pool of twelve
+keeps every case within 60.2 cycles. The RTL with twelve buffers is about
+41,600 cells before scan and buffering (see the synthesis record in
+``runs/``).
 
 Work descriptors
 ~~~~~~~~~~~~~~~~

@@ -4,14 +4,10 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set liberty_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 
-# Threshold flavours in use. The first gives the flops, clock gates and clock
+# Threshold flavours in use. The first gives the flops, taps, ties and clock
 # buffers. SLVT is kept out until timing asks for it, to hold its share of
 # cells under the specification's limit.
-if {[info exists ::env(VT_FLAVOURS)]} {
-  set vt_flavours $::env(VT_FLAVOURS)
-} else {
-  set vt_flavours {R L}
-}
+set vt_flavours {R L}
 
 # corner name to the kit's file tag
 set corner_tags {slow SS fast FF typical TT}

@@ -16,11 +16,13 @@ define tile_checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Run a step with its log, and keep the step's exit status through tee
+# Run a step with its log and its time, and keep its exit status through tee
 define tile_run
 	@echo "== $(1)"
-	@{ $(2) 2>&1; echo $$? > $(TILE_DIR)/logs/$(1).status; } | tee $(TILE_DIR)/logs/$(1).log
-	@exit $$(cat $(TILE_DIR)/logs/$(1).status)
+	@start=$$(date +%s); \
+	{ $(2) 2>&1; echo $$? > $(TILE_DIR)/logs/$(1).status; } | tee $(TILE_DIR)/logs/$(1).log; \
+	echo "== $(1) took $$(($$(date +%s) - start)) s"; \
+	exit $$(cat $(TILE_DIR)/logs/$(1).status)
 endef
 
 .PHONY: tile-always tile-synth tile-floorplan tile-pdn tile-place tile-abstract tile-ci tile-clean

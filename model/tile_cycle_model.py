@@ -144,13 +144,14 @@ def main():
     workloads = {
         "eight materials of 8 coarse pixels, shuffled": lambda: coarse_layout([8] * 8, True, rng),
         "one material of 57 coarse pixels and seven of 1": lambda: coarse_layout([57] + [1] * 7, False, rng),
+        "the same, shuffled": lambda: coarse_layout([57] + [1] * 7, True, rng),
         "random split of 64 coarse pixels": lambda: coarse_layout(random_split(rng), True, rng),
     }
     configurations = [
         ("MATERIALS 2, 3 buffers per slot", 2, 3, None),
         ("MATERIALS 3, 3 buffers per slot", 3, 3, None),
-        ("MATERIALS 3, pool of 9", 3, None, 9),
         ("MATERIALS 3, pool of 10", 3, None, 10),
+        ("MATERIALS 3, pool of 12", 3, None, 12),
     ]
     for name, make in workloads.items():
         tiles = [make() for _ in range(args.tiles)]

@@ -120,13 +120,13 @@ foreach bterm [$block getBTerms] {
   set layer [$box getTechLayer]
   set direction [$layer getDirection]
   switch $edge {
-    east  { set ok [expr {[$box xMax] == [$die xMax] && $direction eq "HORIZONTAL"}] }
-    west  { set ok [expr {[$box xMin] == [$die xMin] && $direction eq "HORIZONTAL"}] }
-    south { set ok [expr {[$box yMin] == [$die yMin] && $direction eq "VERTICAL"}] }
-    north { set ok [expr {[$box yMax] == [$die yMax] && $direction eq "VERTICAL"}] }
+    east  { set ok [expr {[$box xMax] == [$die xMax]}]; set expected HORIZONTAL }
+    west  { set ok [expr {[$box xMin] == [$die xMin]}]; set expected HORIZONTAL }
+    south { set ok [expr {[$box yMin] == [$die yMin]}]; set expected VERTICAL }
+    north { set ok [expr {[$box yMax] == [$die yMax]}]; set expected VERTICAL }
   }
-  if {!$ok} {
-    lappend wrong "$name not on the $edge edge on a [string tolower $edge] layer"
+  if {!$ok || $direction ne $expected} {
+    lappend wrong "$name not on the $edge edge on a [string tolower $expected] layer"
   }
   dict set layers [$layer getName] 1
   if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {

@@ -29,7 +29,8 @@ set rail_current [expr {$power_density * $row_height / $supply}]
 set rail_resistance [expr {1.0 / ($rail_width / 1.268 + $rail_width / 0.832)}]
 set m5_pitch [expr {sqrt(8 * $drop_share / 3 / ($rail_current * $rail_resistance))}]
 
-# M5 straps 0.216 um wide (a width the kit allows) at 0.463 ohm/sq carry that current to the M6 straps
+# M5 straps carry that current to the M6 straps, 0.216 um wide (a width
+# that the kit allows) at 0.463 ohm/sq
 set m5_width 0.216
 set m5_current [expr {$power_density * $m5_pitch / $supply}]
 set m5_resistance [expr {0.463 / $m5_width}]

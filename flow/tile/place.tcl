@@ -22,7 +22,10 @@ buffer_ports
 # Spread cells a little above the starting utilisation, so that repair
 # buffers find room near their loads
 set density 0.64
+utl::teeStringBegin
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+set placer [utl::teeStringEnd]
+set overflow [lindex [regexp -all -inline -line {^\s*\d+\s*\|\s*([0-9.]+)\s*\|} $placer] end]
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
@@ -33,14 +36,16 @@ connect_supply
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
 estimate_parasitics -placement
 write_db $out/4_place.odb
 
 # Report timing at the slow corner
+report_wns -digits 1 > $out/reports/place_paths.txt
+report_tns -digits 1 >> $out/reports/place_paths.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
-  -digits 1 > $out/reports/place_paths.txt
-report_checks -unconstrained -path_delay max -group_path_count 1 \
-  -format end > $out/reports/place_unconstrained.txt
+  -digits 1 >> $out/reports/place_paths.txt
 set wns [sta::worst_slack_cmd max]
 set wns [expr {min(0.0, [sta::time_sta_ui $wns])}]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
@@ -94,5 +99,5 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
 }
 set utilisation [expr {100 * $cell_area / ([$core dx] * double([$core dy]))}]
-puts [format "place: done, %d cells, utilisation %.1f%%, WNS %.1f ps, TNS %.1f ps (target -42 ps: %s)" \
-  [llength [$block getInsts]] $utilisation $wns $tns [expr {$wns >= -42 ? "met" : "missed"}]]
+puts [format "place: done, %d cells, utilisation %.1f%%, overflow %.3f, WNS %.1f ps, TNS %.1f ps (target -42 ps: %s)" \
+  [llength [$block getInsts]] $utilisation $overflow $wns $tns [expr {$wns >= -42 ? "met" : "missed"}]]

@@ -28,10 +28,11 @@ lassign [master_size $list_master] list_width list_height
 lassign [master_size $tile_master] tile_width tile_height
 puts "floorplan: bank $bank_width x $bank_height, list $list_width x $list_height, tile $tile_width x $tile_height um"
 
-# Every channel, and each strip along the die's edges, is 207 tracks of M4
-# and M5 (9.936 um). place_macro moves a macro by less than a track to put
-# its pins on tracks, so no channel grows past 10 um.
-set channel [expr {207 * 0.048}]
+# Every channel, and each strip along the die's edges, is a whole number of
+# M4 and M5 tracks, one track short of 10 um: place_macro moves a macro by
+# up to a track to put its pins on tracks, and no channel may pass 10 um.
+set track [um [[$tech findLayer M4] getPitch]]
+set channel [expr {(floor(10.0 / $track) - 1) * $track}]
 
 # A bank group is two pairs side by side, each a lower bank under an upper bank
 set group_height [expr {2 * $bank_height}]
@@ -56,10 +57,15 @@ puts [format "floorplan: die %.3f x %.3f um, tile pitch %.3f um" $die_width $die
 
 # Rows over the whole die but for one row at the south and north edges, so
 # that the outer rails lie inside the die and keep their vias
-set row_height 0.27
+set site asap7sc7p5t
+foreach library [$db getLibs] {
+  if {[$library findSite $site] ne "NULL"} {
+    set row_height [um [[$library findSite $site] getHeight]]
+  }
+}
 set die_area [list 0 0 $die_width $die_height]
 set core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
-initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Signals up to M7, M8 and M9 are left to the supply
@@ -134,7 +140,8 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: placed $lists list macros"
 
-# Keep-outs: no rows within a micron of a macro or tile, taps along every row
+# Keep-outs: no rows within a micron of a macro or tile, which leaves the
+# pins' M4 ends free of cells; taps 25 um apart and at both row ends
 set halo 1.0
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo -halo_width_y $halo

@@ -21,6 +21,13 @@ proc track_pitch {layer vertical} {
   return [um [lindex [$grid getGridPatternY 0] 2]]
 }
 
+# Pin shape of a layer: its width, and long enough for its minimum area
+proc pin_shape {layer} {
+  set width [um [$layer getWidth]]
+  set length [expr {max(2 * $width, ceil([$layer getArea] / $width / 0.002) * 0.002)}]
+  return [list $width $length]
+}
+
 # Place ports in name order, evenly spread over a stretch of the south or north edge
 proc place_port_row {names layer side from to} {
   global die_height
@@ -33,10 +40,9 @@ proc place_port_row {names layer side from to} {
   }
   set x [expr {$from + (($to - $from) - ($count - 1) * $pitch) / 2}]
   set y [expr {$side eq "south" ? 0 : $die_height}]
-  set width [um [$layer getWidth]]
   foreach name $names {
     place_pin -pin_name $name -layer [$layer getName] -location [list [snap_to_track $layer $x 1] $y] \
-      -pin_size [list $width [expr {10 * $width}]] -force_to_die_boundary
+      -pin_size [pin_shape $layer] -force_to_die_boundary
     set x [expr {$x + $pitch}]
   }
 }
@@ -56,17 +62,21 @@ foreach bterm [$block getBTerms] {
     set pin [$iterm getBBox]
     set outline [$inst getBBox]
     set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-    set size [list [um [expr {[$pin xMax] - [$pin xMin]}]] [um [expr {[$pin yMax] - [$pin yMin]}]]]
     set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
     set y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    lassign [pin_shape $layer] width length
     if {[$pin xMin] == [$outline xMin] && [$outline xMin] < $middle_x} {
       set location [list 0 $y]
+      set size [list $length $width]
     } elseif {[$pin xMax] == [$outline xMax] && [$outline xMax] > $middle_x} {
       set location [list $die_width $y]
+      set size [list $length $width]
     } elseif {[$pin yMin] == [$outline yMin] && [$outline yMin] < $first_row} {
       set location [list $x 0]
+      set size [list $width $length]
     } elseif {[$pin yMax] == [$outline yMax] && [$die yMax] - [$outline yMax] < $first_row} {
       set location [list $x $die_height]
+      set size [list $width $length]
     } else {
       continue
     }

@@ -61,7 +61,7 @@ set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 # fill's write bus from the port registers to the banks
 set banks [get_cells -hierarchical -filter "ref_name == $bank_master"]
 set bank_groups [dict create \
-  bank_capture [list -to [get_pins u_tile_*/id_data*]] \
+  bank_capture [list -from [get_pins -of_objects $banks -filter "name == clk"] -to [get_pins u_tile_*/id_data*]] \
   bank_request [list -through [get_pins {u_tile_*/id_read u_tile_*/id_pair u_tile_*/id_addr*}]] \
   fill_write [list -to [get_pins -of_objects $banks -filter "name =~ wd_in* || name == we_in"]]]
 set target -42.0

@@ -3,7 +3,7 @@ package csl_pkg;
 
   // pass and storage sizing
   localparam int MATERIALS = 3;
-  localparam int WAVE_BUFFERS = 10;
+  localparam int WAVE_BUFFERS = 12;
   localparam int WAVE_QUADS = 8;
   localparam int LIST_MATERIALS = 8;
 

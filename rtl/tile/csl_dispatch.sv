@@ -4,6 +4,7 @@ module csl_dispatch
 (
   input  logic                                    clk,
   input  logic                                    reset_n,
+  input  logic                                    scan_en,
 
   // oldest closed wave
   input  logic                                    queue_valid,
@@ -129,14 +130,22 @@ module csl_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      disp_data <= {{QUAD_BITS{live[1]}} & pair_in[WAVE_BUFFERS][1][QUAD_BITS-1:0],
-                    {QUAD_BITS{live[0]}} & pair_in[WAVE_BUFFERS][0][QUAD_BITS-1:0]};
-      disp_quad <= {{QUAD_INFO_BITS{live[1]}} & pair_in[WAVE_BUFFERS][1][QUAD_BITS +: QUAD_INFO_BITS],
-                    {QUAD_INFO_BITS{live[0]}} & pair_in[WAVE_BUFFERS][0][QUAD_BITS +: QUAD_INFO_BITS]};
-      disp_head <= {coarse, source_count, header_in[WAVE_BUFFERS]};
-    end
+  // gate the beat registers so that disp_ready drives one enable
+  logic beat_clk;
+
+  csl_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    disp_data <= {{QUAD_BITS{live[1]}} & pair_in[WAVE_BUFFERS][1][QUAD_BITS-1:0],
+                  {QUAD_BITS{live[0]}} & pair_in[WAVE_BUFFERS][0][QUAD_BITS-1:0]};
+    disp_quad <= {{QUAD_INFO_BITS{live[1]}} & pair_in[WAVE_BUFFERS][1][QUAD_BITS +: QUAD_INFO_BITS],
+                  {QUAD_INFO_BITS{live[0]}} & pair_in[WAVE_BUFFERS][0][QUAD_BITS +: QUAD_INFO_BITS]};
+    disp_head <= {coarse, source_count, header_in[WAVE_BUFFERS]};
   end
 
 endmodule

@@ -87,6 +87,7 @@ module csl_issue
   assign issue = busy & room;
   assign pass_end = footprint == 4'(FOOTPRINTS - 1);
   assign final_read = pass_end & final_pass;
+
   // A descriptor that arrives with the final read of the current one is
   // taken up one cycle later, from the idle state.
   assign switch_entry = hold_valid & (~busy | (issue & final_read));

@@ -361,8 +361,19 @@ module csl_recompact
     assign arrive_count[i] = count_in[PUSHES];
   end
 
-  // The pop arrives late from the dispatch port, so both outcomes are
-  // prepared and the pop only selects between them.
+  // The pop depends on disp_ready, so it is registered and the queue moves
+  // one cycle later. The dispatch port reads the queue again only after
+  // the three remaining beats of the wave that it took.
+  logic popped;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      popped <= 1'b0;
+    end else begin
+      popped <= queue_pop;
+    end
+  end
+
   logic [DEPTH-1:0][3:0] stay_buffer;
   logic [DEPTH-1:0][3:0] stay_count;
   logic [DEPTH-1:0][3:0] shift_buffer;
@@ -382,8 +393,8 @@ module csl_recompact
   end
 
   always_ff @(posedge clk) begin
-    queue_entry_buffer <= queue_pop ? shift_buffer : stay_buffer;
-    queue_entry_count <= queue_pop ? shift_count : stay_count;
+    queue_entry_buffer <= popped ? shift_buffer : stay_buffer;
+    queue_entry_count <= popped ? shift_count : stay_count;
   end
 
   logic [3:0] size_after;
@@ -394,7 +405,7 @@ module csl_recompact
     if (!reset_n) begin
       queue_size <= '0;
     end else begin
-      queue_size <= queue_pop ? size_after - 4'd1 : size_after;
+      queue_size <= popped ? size_after - 4'd1 : size_after;
     end
   end
 

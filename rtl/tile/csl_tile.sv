@@ -227,6 +227,7 @@ module csl_tile
   csl_dispatch u_dispatch (
     .clk                (clk),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .queue_valid        (queue_valid),
     .queue_buffer       (queue_buffer),
     .queue_count        (queue_count),
