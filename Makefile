@@ -26,7 +26,7 @@ bench-top:
 
 # constraints and taps before routing
 early-tile: tile-place
-	signoff run signoff/csl_tile.toml --early build/csl_tile/3_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/tile-early
+	signoff run signoff/csl_tile.toml --early build/csl_tile/4_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/tile-early
 
 early-top: top-synth
 	signoff run signoff/csl_top.toml --early build/csl_top/1_synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/top-early

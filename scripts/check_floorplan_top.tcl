@@ -43,7 +43,10 @@ foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   switch [[$inst getMaster] getName] {
     csl_tile {
-      regexp {u_tile_(\d+)$} $name -> index
+      if {![regexp {u_tile_(\d+)$} $name -> index]} {
+        fail "tile $name has an unknown name"
+        continue
+      }
       dict set tiles $index $inst
     }
     fakeram7_64x256 {
@@ -54,7 +57,10 @@ foreach inst [$block getInsts] {
       dict set banks $index $pair $half $inst
     }
     fakeram_32x46 {
-      regexp {g_column\[(\d)\]} $name -> column
+      if {![regexp {g_column\[(\d)\]\.u_column[./]u_list[./]u_macro$} $name -> column]} {
+        fail "list macro $name has an unknown name"
+        continue
+      }
       dict set lists $column $inst
     }
   }

@@ -82,7 +82,9 @@ proc place_at {inst x y orientation} {
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} continue
-  regexp {u_tile_(\d+)$} [$inst getName] -> index
+  if {![regexp {^u_tile_(\d+)$} [$inst getName] -> index]} {
+    error "floorplan: tile [$inst getName] is not named u_tile_N"
+  }
   dict set tiles $index $inst
 }
 foreach index [lsort -integer [dict keys $tiles]] {
@@ -164,5 +166,5 @@ write_sdc $out/2_floorplan.sdc
 # Summary
 set rows [llength [$block getRows]]
 set cells [llength [$block getInsts]]
-puts [format "floorplan: done, die %.1f x %.1f um, %d rows, %d instances, channels %.1f um" \
+puts [format "floorplan: done, die %.3f x %.3f um, %d rows, %d instances, channels %.3f um" \
   $die_width $die_height $rows $cells $channel]

@@ -20,8 +20,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps cross every tile and bank group and feed their M6 straps. Two
-# pairs to each 25 um of M9 keep 10% of M7 for signals.
+# M7 straps cross every tile and bank group and feed their M6 straps. A pair
+# every 10.8 um takes 10% of M7 and leaves the rest to signals.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
 
 # M8 and M9 carry supply only: a VDD and VSS pair every half bump pitch
@@ -41,16 +41,22 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Banks: their M4 rails meet M5 straps over the bank, which meet M6 straps
 # and the M7 straps above. A bank draws 3.5 mW, so three pairs across its
-# 33 um carry it and leave M5 to the write bus.
-define_pdn_grid -name banks -macro -cells [list $bank_master] -voltage_domains CORE \
-  -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M6}
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+# 33 um carry it and leave M5 to the write bus. The halo keeps the channel's
+# straps off the pin edge only, so that they still reach a list macro
+# backed against a bank.
+foreach {orientation halo} {R0 {1.0 1.0 0.0 1.0} MY {0.0 1.0 1.0 1.0}} {
+  set grid banks_$orientation
+  define_pdn_grid -name $grid -macro -cells [list $bank_master] -orient $orientation \
+    -voltage_domains CORE -halo $halo
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+}
 
-# List macros: their M4 rails meet the channel's own M5 straps
+# List macros: their 6 um M4 rails always cross a pair of the channel's M5
+# straps, 5.4 um apart
 define_pdn_grid -name lists -macro -cells [list $list_master] -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid lists -layers {M4 M5}

@@ -16,10 +16,18 @@ check_setup -verbose
 set problems [utl::teeStringEnd]
 set waiting 0
 set faults {}
+set section ""
 foreach line [split $problems "\n"] {
   set line [string trim $line]
-  if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
-  if {[regexp {^scan_(tile_)?out\[\d+\]$} $line]} {
+  if {$line eq ""} continue
+  if {[string match "Warning:*" $line]} {
+    set section $line
+    if {![regexp {unconstrained endpoints?\.$} $line]} {
+      lappend faults $line
+    }
+    continue
+  }
+  if {[regexp {unconstrained endpoints?\.$} $section] && [regexp {^scan_(tile_)?out\[\d+\]$} $line]} {
     incr waiting
     continue
   }
@@ -30,14 +38,16 @@ if {[llength $faults]} {
 }
 puts "place: constraints complete, $waiting scan outputs wait for their chains"
 
-# Drop the synthesis buffers and put a buffer behind every port
+# Drop the synthesis buffers
 remove_buffers
-buffer_ports
 
 # Spread the top's cells through the channels, macros and tiles stay fixed
 set density 0.6
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
+
+# Put a buffer at every port, after placement so that it stays beside its pin
+buffer_ports
 
 # Repair slew, capacitance, fanout and long wires
 repair_design
@@ -100,5 +110,5 @@ set missed [dict filter $worst script {group slack} {expr {$slack < $target}}]
 puts [format "place: bank capture %.1f ps, bank request %.1f ps, fill write %.1f ps (target %.0f ps: %s)" \
   [dict get $worst bank_capture] [dict get $worst bank_request] [dict get $worst fill_write] \
   $target [expr {[dict size $missed] ? "missed" : "met"}]]
-puts [format "place: done, %d cells, channel utilisation %.1f%%, WNS %.1f ps, TNS %.1f ps" \
+puts [format "place: done, %d cells and taps, channel utilisation %.1f%%, WNS %.1f ps, TNS %.1f ps" \
   $cells $utilisation $wns $tns]
