@@ -31,7 +31,7 @@ model = ["macros/fakeram_32x46.sv"]
 name = "csl_tile"
 lef = "build/csl_tile/csl_tile.lef"
 gds = "build/csl_tile/final.gds"
-lib = { slow = "build/csl_tile/csl_tile_ss.lib", fast = "build/csl_tile/csl_tile_ff.lib" }
+lib = { slow = "build/csl_tile/csl_tile_ss.lib", typical = "build/csl_tile/csl_tile_tt.lib", fast = "build/csl_tile/csl_tile_ff.lib" }
 
 # Scan chains are stitched by the flow after synthesis
 [[inserted]]
