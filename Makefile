@@ -35,3 +35,12 @@ model:
 	python3 model/tile_cycle_model.py
 
 ci: bench-tile bench-top tile-ci early-tile early-top
+
+# Layout pictures for the README and runs/, from the placed databases
+.PHONY: pictures
+pictures: build/csl_top/4_place.odb build/csl_tile/4_place.odb
+	mkdir -p build/pictures
+	ODB=build/csl_top/4_place.odb BOXES=build/pictures/top.txt openroad -no_init -exit scripts/dump_layout.tcl
+	$(PYTHON_EXE) scripts/render_layout.py build/pictures/top.txt runs/top_placement.png
+	ODB=build/csl_tile/4_place.odb BOXES=build/pictures/tile.txt openroad -no_init -exit scripts/dump_layout.tcl
+	$(PYTHON_EXE) scripts/render_layout.py build/pictures/tile.txt runs/tile_placement.png

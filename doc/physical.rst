@@ -1,0 +1,162 @@
+Greenfinch-CSL physical plan
+============================
+
+The block is one hard macro, ``csl_top``, in which the eight tiles are
+placed as copies of one hardened partition, ``csl_tile``. The floorplan
+follows the data flow: the visibility banks stand in a spine down the middle
+of the die, each tile sits beside its own four banks, the L2 fill enters at
+the south end of the spine and the shader clusters take their waves at the
+die's west and east edges. All sizes below are computed in the flow scripts
+from the netlist and the macro views; this page gives the derivation and the
+values of the run named with each figure.
+
+Tile
+----
+
+The tile height is set by the bank group beside it, two banks of 46.8 um, so
+the tile is 93.6 um tall and every tile row of the die has the same pitch.
+The width follows from the synthesized cell area at 54% starting
+utilization:
+
+  width = cell area / (0.54 x core height)
+
+==========================  =========================================
+Quantity                    Value (tile flow on commit 8086d7c)
+==========================  =========================================
+Synthesized cells           66,582 (10,150 um2), no scan yet
+Tile outline                208.224 x 93.6 um
+Core                        206.064 x 91.26 um, 338 rows
+Starting utilization        54.0% (54.3% with taps)
+Placed cells, utilization   69,740, 56.0%
+==========================  =========================================
+
+The tile is 2.2 times as wide as it is tall, against the near-square target.
+The cell count is 2.7 times the first estimate, because the wave storage of
+twelve buffers of eight quads (see *Greenfinch-CSL specification*, Sizing)
+holds 13,900 flip-flops. A near-square tile would need a tile row pitch of
+about 140 um, which no longer matches the bank group; the bank-group pitch
+was kept, because the bank read path is the one that sets the tile's input
+budget.
+
+Tile pins
+~~~~~~~~~
+
+=============  =====================================  ==========  =======
+Edge (in R0)   Ports                                  Layer       Count
+=============  =====================================  ==========  =======
+East (spine)   ``id_*``, ``work_*``, ``clk``,         M4          620
+               ``rst_n``, ``scan_*``
+West (outer)   ``disp_*``                             M4          312
+South          ``l1_in``                              M3          512
+North          ``l1_out``, bit *i* above ``l1_in[i]`` M3          512
+=============  =====================================  ==========  =======
+
+``id_data[255:0]`` sits beside the lower bank and ``id_data[511:256]``
+beside the upper bank, in bit order, so the read data of each bank crosses
+the tile channel straight. The east copies of the tile are mirrored (MY),
+which puts their spine edge to the west.
+
+Tile power grid
+~~~~~~~~~~~~~~~
+
+The grid runs from the M1 rails through M5 straps to M6 straps, which are the
+tile's supply pins. The strap pitches are derived in the grid script from the
+tile's share of the static drop, 0.5% of the supply at power-virus power,
+with an assumed power density of 2.5 W/mm2 that the first power run must
+confirm. The rails take a third of the share, the M5 straps a third and the
+vias the rest; this gave M5 straps every 18.528 um and M6 straps every
+8.064 um, for an estimated drop of 3.13 mV of the 3.5 mV allowed.
+
+Top
+---
+
+Seen from the south, from west to east:
+
+=========================  ==========  ===========================================
+Band                       Width (um)  Contents
+=========================  ==========  ===========================================
+West tiles 0 to 3, R0      tile width  tiles stacked south to north
+Tile channel               9.936       bank read data and requests to the tiles
+Bank column A, MY          33.25       pair 0 of each tile, pins facing east
+Inner channel              9.936       read multiplexers, bank control
+Bank column B, R0          33.25       pair 1 of each tile, pins facing west
+Centre channel             9.936       clock and reset trunk, scheduler, fill,
+                                       list macros
+Column B', MY; inner       mirrored    east spine
+channel; column A', R0
+Tile channel               9.936
+East tiles 4 to 7, MY      tile width
+=========================  ==========  ===========================================
+
+  die width  = 2 x tile width + 4 x 33.25 + 7 x 9.936
+  die height = 9.936 + 4 x (93.6 + 9.936)
+
+The channels are one routing track short of 10 um (9.936 um, 207 tracks of
+M4 and M5), because the macro placer moves a macro by up to one track to put
+its pins on the track grid. With a tile of 208.224 um the die is
+619.0 x 424.08 um. The last top placement (``make top-place`` on commit
+1c4791a, with the earlier 181.008 um tile views) was 564.568 x 424.080 um.
+
+Because the two pairs of a tile face each other across the inner channel,
+bit *i* of pair 0 and bit *i* of pair 1 leave their banks on the same M4
+track, and each read multiplexer sits between them. The two list macros are
+backed against their bank columns in the centre channel with their pins
+facing the 3.856 um that remain.
+
+Pins at the top
+~~~~~~~~~~~~~~~
+
+The L2 ports, ``clk``, ``rst_n`` and ``scan_en`` are at the south end of the
+spine, the AXI4-Lite ports and the top scan ports at the north end. Each L1
+slice enters at the south edge above its tile column and leaves at the north
+edge. Each tile's dispatch pins are on the die edge beside that tile, facing
+its dispatch pins across the edge strip.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+=======  ===============================  =========================
+Layer    Use                              Width and pitch (um)
+=======  ===============================  =========================
+M1, M2   rails in the channels
+M5, M6   mesh in the channels             5.4 pitch
+M5, M6   macro grid over the banks        10.8 pitch
+M7       straps to the tiles' M6 pins     0.544 every 10.8
+M8, M9   supply only, bumps on M9         1.6 every 25
+=======  ===============================  =========================
+
+The supply bumps sit on a 50 um grid, VDD and VSS in a checkerboard. The
+static drop budget of 3% at 1.2 times power-virus power is 2.5% at that
+power, shared as 0.5% in the tiles and 1.9% at the top.
+
+Clocks
+------
+
+``clk`` enters at the south end of the spine and runs up the centre channel.
+The top's tree drives each tile's clock pin early by the tile's own insertion
+delay, so that the tile's registers are clocked within 30 ps of the top's
+mean arrival at the slow and the fast corner. The banks' clock pins are
+balanced to the registers that they talk to: the tile's request registers and
+footprint register on the read side, and the fill's port register on the
+write side. ``aclk`` drives only ``csl_regs`` at the north end.
+
+Timing budgets at the tile boundary
+-----------------------------------
+
+Each tile budget is the top's budget plus 50 ps for the port buffer and the
+channel wire, plus the 30 ps allowed between the top's clock and the tile's
+registers.
+
+===============  ============  ============  ==========================
+Tile pins        Top budget    Tile budget   Note
+===============  ============  ============  ==========================
+``l1_*``         375 ps        455 ps        in and out
+``disp_*``       330 ps        410 ps        in and out
+``id_data``      inside        550 ps        bank clock to tile pin
+``id_*`` out     inside        400 ps        due 400 ps before the edge
+``work_*``       inside        400 ps        registered on both sides
+every input      0 (hold)      -30 ps        hold budget
+===============  ============  ============  ==========================
+
+Flat timing of the whole die at both corners decides whether the split
+holds. It has not been run yet.

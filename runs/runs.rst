@@ -1,0 +1,17 @@
+Runs
+====
+
+Every run that decided something, newest last. WNS and TNS are setup at the
+slow corner with 5% OCV and 25 ps uncertainty, ideal clocks until the clock
+tree exists. Overflow is the global placer's final overflow until global
+routing exists. A dash means not measured at that stage.
+
+===  ==========  ========  ==========  =========  ==========  =====  =========  ====  ==========  ==================
+No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold   Overflow   DRC   Cells       Record
+===  ==========  ========  ==========  =========  ==========  =====  =========  ====  ==========  ==================
+1    tile        2136638   placement   -388.9     -2994.3     --     --         --    62,919      first_placement
+2    tile        8086d7c   placement   -179.3     -129.6      --     0.099      --    69,740      first_placement
+3    top         1c4791a   placement   -235.2     -17.8       --     --         --    56,050      top_placement
+===  ==========  ========  ==========  =========  ==========  =====  =========  ====  ==========  ==================
+
+The cycle model that sized the wave storage is recorded in ``sizing``.

@@ -1,0 +1,22 @@
+Top placement, first run
+========================
+
+Run: ``make top-place THREADS=4`` on commit 1c4791a, with the tile views of
+the placed tile (no clock tree in them).
+
+The die is 564.568 x 424.080 um with every channel at 9.936 um. The bank
+path groups meet the placement target::
+
+  place: bank capture 379.2 ps, bank request 1063.5 ps, fill write 49.5 ps (target -42 ps: met)
+  place: done, 56050 cells and taps, channel utilisation 8.8%, WNS -235.2 ps, TNS -17767.1 ps
+
+The bank request figure is not meaningful yet: the placed tile's view gives a
+negative clock-to-output, because its clock pin carries no tree. The failing
+paths are all in the top's own logic: the reset gated into ``l2_c_ready``
+(-235 ps), ``l2_c_valid`` into the fill's ready logic (-233 ps), the
+scheduler into the list macro address (-231 ps), the reset fanout into the
+counters (-215 ps) and counter reads from ``clk`` into ``aclk`` (-72 to
+-112 ps). The fixes are registered outputs, a registered list address, one
+reset register per unit, and counter reads from flip-flops only.
+
+Not run: clock tree, hold, global route on this placement, IR drop.
