@@ -10,7 +10,7 @@ include flow/top.mk
 
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: help ci bench-tile bench-top early-tile early-top floorplan-check model signoff
+.PHONY: help ci ci-flow bench-tile bench-top early-tile early-top floorplan-check model signoff
 
 help:
 	@echo "make ci          checks run on every landing (see README)"
@@ -34,7 +34,12 @@ early-top: top-synth
 model:
 	python3 model/tile_cycle_model.py
 
-ci: bench-tile bench-top tile-ci early-tile early-top
+# the function checks and the flow side by side
+ci:
+	$(MAKE) -j 3 bench-tile bench-top ci-flow
+
+ci-flow: tile-ci
+	$(MAKE) early-tile early-top
 
 # Layout pictures for the README and runs/, from the placed databases
 .PHONY: pictures
