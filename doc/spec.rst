@@ -161,7 +161,10 @@ Cycle       Stage                 Work
 4           quad former           registers up to four compacted quads per slot
 5           recompaction          writes the quads into the wave buffers at each
                                   slot's wave pointer; closes full and final waves
-6 onward    dispatch              sends each closed wave as four beats
+6 to 8      dispatch              takes a closed wave from the queue (6), reads its
+                                  beat into a staging register (7) and loads the
+                                  port register (8)
+9 onward    dispatch port         offers the first beat; four beats per wave
 ==========  ====================  ================================================
 
 The pipeline from the bank read to the wave append never stalls. Capture of
@@ -192,7 +195,12 @@ the open wave closes first. The condition is
 The rule is evaluated over two cycles: the lane sums for both outcomes of the
 current decision are formed in the cycle before, and the exact count from the
 match stage corrects them in the decision cycle. A buffer returns to the pool
-when its fourth beat is loaded into the dispatch output register.
+when its fourth beat is loaded into the dispatch staging register.
+
+``disp_ready`` is registered at the tile boundary. It reaches only the port
+register and one skid register beside it, so the tile holds up to three
+beats between the staging register and the port; every other part of the
+dispatch works from the registered ready.
 
 Sizing
 ~~~~~~

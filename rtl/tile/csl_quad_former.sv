@@ -17,6 +17,9 @@ module csl_quad_former
   input  logic [MATERIALS-1:0]                    match_coarse,
   input  logic [MATERIALS-1:0][2:0]               match_count,
 
+  // wave pointer modulo four at which each slot's quads will be appended
+  input  logic [MATERIALS-1:0][COARSE_PIXELS-1:0] append_rotation,
+
   output logic                                    former_last,
   output logic [MATERIALS-1:0][MATERIAL_BITS-1:0] former_material,
   output logic [COORD_BITS-1:0]                   former_x,
@@ -42,7 +45,7 @@ module csl_quad_former
   logic [QUAD_BITS-1:0]                         coarse_data;
   logic [MATERIALS-1:0][QUAD_INFO_BITS-1:0]     coarse_info;
 
-  // compacted quads
+  // compacted and rotated quads
   logic [MATERIALS-1:0][COARSE_PIXELS-1:0][COARSE_PIXELS-1:0] select;
   logic [MATERIALS-1:0][COARSE_PIXELS-1:0][QUAD_BITS-1:0]      quad_data;
   logic [MATERIALS-1:0][COARSE_PIXELS-1:0][QUAD_INFO_BITS-1:0] quad_info;
@@ -68,11 +71,14 @@ module csl_quad_former
 
     assign coarse_info[s] = {match_covered[s], match_number, 2'b00};
 
-    // place the k-th covered coarse pixel in quad k
-    for (genvar k = 0; k < COARSE_PIXELS; k++) begin : g_quad
-      logic [COARSE_PIXELS-1:0][QUAD_BITS-1:0]      taken_data;
-      logic [COARSE_PIXELS-1:0][QUAD_INFO_BITS-1:0] taken_info;
+    // Place the k-th covered coarse pixel in quad k, and rotate quad k to
+    // position (pointer + k) mod 4 of its wave. Rotating here keeps the
+    // pointer off the wave buffer write path.
+    logic [COARSE_PIXELS-1:0] rotation;
 
+    assign rotation = append_rotation[s];
+
+    for (genvar k = 0; k < COARSE_PIXELS; k++) begin : g_quad
       for (genvar c = 0; c < COARSE_PIXELS; c++) begin : g_source
         if (c >= k) begin : g_reach
           assign select[s][k][c] = ~match_coarse[s]
@@ -81,19 +87,33 @@ module csl_quad_former
         end else begin : g_short
           assign select[s][k][c] = 1'b0;
         end
-        assign taken_data[c] = {QUAD_BITS{select[s][k][c]}} & fine_data[c];
-        assign taken_info[c] = {QUAD_INFO_BITS{select[s][k][c]}} & fine_info[s][c];
+      end
+    end
+
+    for (genvar m = 0; m < COARSE_PIXELS; m++) begin : g_position
+      logic [COARSE_PIXELS-1:0]                     source;
+      logic                                         coarse_here;
+      logic [COARSE_PIXELS-1:0][QUAD_BITS-1:0]      taken_data;
+      logic [COARSE_PIXELS-1:0][QUAD_INFO_BITS-1:0] taken_info;
+
+      for (genvar c = 0; c < COARSE_PIXELS; c++) begin : g_source
+        logic [COARSE_PIXELS-1:0] by_rank;
+
+        for (genvar k = 0; k < COARSE_PIXELS; k++) begin : g_rank
+          assign by_rank[k] = select[s][k][c] & rotation[(m - k) & (COARSE_PIXELS - 1)];
+        end
+
+        assign source[c] = by_rank != '0;
+        assign taken_data[c] = {QUAD_BITS{source[c]}} & fine_data[c];
+        assign taken_info[c] = {QUAD_INFO_BITS{source[c]}} & fine_info[s][c];
       end
 
-      if (k == 0) begin : g_first
-        assign quad_data[s][k] = taken_data[0] | taken_data[1] | taken_data[2] | taken_data[3]
-                               | ({QUAD_BITS{match_coarse[s]}} & coarse_data);
-        assign quad_info[s][k] = taken_info[0] | taken_info[1] | taken_info[2] | taken_info[3]
-                               | ({QUAD_INFO_BITS{match_coarse[s]}} & coarse_info[s]);
-      end else begin : g_other
-        assign quad_data[s][k] = taken_data[0] | taken_data[1] | taken_data[2] | taken_data[3];
-        assign quad_info[s][k] = taken_info[0] | taken_info[1] | taken_info[2] | taken_info[3];
-      end
+      assign coarse_here = match_coarse[s] & rotation[m];
+
+      assign quad_data[s][m] = taken_data[0] | taken_data[1] | taken_data[2] | taken_data[3]
+                             | ({QUAD_BITS{coarse_here}} & coarse_data);
+      assign quad_info[s][m] = taken_info[0] | taken_info[1] | taken_info[2] | taken_info[3]
+                             | ({QUAD_INFO_BITS{coarse_here}} & coarse_info[s]);
     end
   end
 

@@ -10,7 +10,7 @@ module csl_recompact
   input  logic                                    match_last,
   input  logic [MATERIALS-1:0][2:0]               match_count,
 
-  // quads from the quad former
+  // quads from the quad former, rotated to their wave positions
   input  logic                                    former_last,
   input  logic [MATERIALS-1:0][MATERIAL_BITS-1:0] former_material,
   input  logic [COORD_BITS-1:0]                   former_x,
@@ -18,6 +18,9 @@ module csl_recompact
   input  logic [MATERIALS-1:0]                    former_coarse,
   input  logic [MATERIALS-1:0][COARSE_PIXELS-1:0][QUAD_BITS-1:0]      former_data,
   input  logic [MATERIALS-1:0][COARSE_PIXELS-1:0][QUAD_INFO_BITS-1:0] former_info,
+
+  // wave pointer of the footprint appended next, modulo four and one-hot
+  output logic [MATERIALS-1:0][COARSE_PIXELS-1:0] append_rotation,
 
   // state for the issue rule
   output logic [3:0]                              buffers_used,
@@ -38,13 +41,9 @@ module csl_recompact
 
   localparam int ENTRY_BITS = QUAD_BITS + QUAD_INFO_BITS + 1;
   localparam int HEADER_BITS = MATERIAL_BITS + 2 * COORD_BITS;
-  localparam int ROTATION = COARSE_PIXELS;
   localparam int PUSHES = 2 * MATERIALS;
   localparam int DEPTH = WAVE_BUFFERS;
   localparam int TAKEN_BITS = $clog2(MATERIALS + 1);
-
-  // open wave of each material slot
-  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] open_buffer;
 
   // pool state
   logic [WAVE_BUFFERS-1:0]                free;
@@ -60,8 +59,11 @@ module csl_recompact
   logic [MATERIALS-1:0][3:0]              wave_end;
   logic [MATERIALS-1:0]                   spill;
   logic [MATERIALS-1:0]                   needs_buffer;
-  logic [MATERIALS-1:0][TAKEN_BITS-1:0]   rank;
   logic [TAKEN_BITS-1:0]                  taken;
+  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] new_buffer;
+  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] first_buffer;
+  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] last_buffer;
+  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] owner;
   logic [MATERIALS-1:0][WAVE_QUADS-1:0]   first_write;
   logic [MATERIALS-1:0][WAVE_QUADS-1:0]   second_write;
   logic [PUSHES-1:0]                      push_valid;
@@ -69,8 +71,9 @@ module csl_recompact
   logic [2:0]                             pushes;
 
   // Look ahead to the append of the next cycle. The footprint in the match
-  // stage is appended one cycle later, so its flags, buffer ranks and queue
-  // offsets are registered here and the append itself starts from flops.
+  // stage is appended one cycle later, so its flags, buffers, write masks
+  // and queue offsets are registered here and the append itself starts from
+  // flops. New buffers come from the candidate list of the next cycle.
   logic [MATERIALS-1:0][2:0]              pointer_next;
   logic [MATERIALS-1:0][3:0]              end_next;
   logic [MATERIALS-1:0]                   spill_next;
@@ -80,6 +83,10 @@ module csl_recompact
   logic [MATERIALS-1:0][WAVE_QUADS-1:0]   second_write_next;
   logic [PUSHES-1:0]                      push_valid_next;
   logic [PUSHES-1:0][2:0]                 push_offset_next;
+  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] new_buffer_next;
+  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] first_buffer_next;
+  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] next_candidate;
+  logic [MATERIALS-1:0][COARSE_PIXELS-1:0] rotation_next;
 
   for (genvar s = 0; s < MATERIALS; s++) begin : g_ahead
     assign pointer_next[s] = former_last ? 3'd0 : wave_end[s][2:0];
@@ -98,6 +105,25 @@ module csl_recompact
     assign below_pointer = WAVE_QUADS'((1 << pointer_next[s]) - 1);
     assign first_write_next[s] = below_end[WAVE_QUADS-1:0] & ~below_pointer;
     assign second_write_next[s] = below_end[2*WAVE_QUADS-1:WAVE_QUADS];
+
+    // The footprint behind this one starts where this one ends, or at zero
+    // after the last footprint of a pass. Its rotation is registered here,
+    // a cycle before the quad former uses it.
+    for (genvar m = 0; m < COARSE_PIXELS; m++) begin : g_rotation
+      assign rotation_next[s][m] = match_last ? (m == 0) : (end_next[s][1:0] == 2'(m));
+    end
+
+    // take the candidate of this slot's rank, or go on in the open wave
+    logic [MATERIALS:0][WAVE_BUFFERS-1:0] choice;
+
+    assign choice[0] = '0;
+
+    for (genvar r = 0; r < MATERIALS; r++) begin : g_rank
+      assign choice[r+1] = choice[r] | ({WAVE_BUFFERS{rank_next[s] == TAKEN_BITS'(r)}} & next_candidate[r]);
+    end
+
+    assign new_buffer_next[s] = {WAVE_BUFFERS{needs_next[s]}} & choice[MATERIALS];
+    assign first_buffer_next[s] = (pointer_next[s] != 3'd0) ? last_buffer[s] : new_buffer_next[s];
   end
 
   for (genvar p = 0; p < PUSHES; p++) begin : g_push_offset
@@ -110,7 +136,8 @@ module csl_recompact
       wave_end <= '0;
       spill <= '0;
       needs_buffer <= '0;
-      rank <= '0;
+      new_buffer <= '0;
+      first_buffer <= '0;
       taken <= '0;
       first_write <= '0;
       second_write <= '0;
@@ -122,7 +149,8 @@ module csl_recompact
       wave_end <= end_next;
       spill <= spill_next;
       needs_buffer <= needs_next;
-      rank <= rank_next;
+      new_buffer <= new_buffer_next;
+      first_buffer <= first_buffer_next;
       taken <= TAKEN_BITS'($countones(needs_next));
       first_write <= first_write_next;
       second_write <= second_write_next;
@@ -132,36 +160,17 @@ module csl_recompact
     end
   end
 
-  // take pool buffers in slot order
-  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] new_buffer;
-  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] first_buffer;
-  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] last_buffer;
-  logic [MATERIALS-1:0][ROTATION-1:0][ENTRY_BITS-1:0] rotated;
+  // register the data selects of the next append
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < MATERIALS; s++) begin
+      owner[s] <= first_buffer_next[s] | new_buffer_next[s];
+    end
+    append_rotation <= rotation_next;
+  end
 
+  // buffers of this cycle's append
   for (genvar s = 0; s < MATERIALS; s++) begin : g_take
-    logic [MATERIALS:0][WAVE_BUFFERS-1:0] choice;
-
-    assign choice[0] = '0;
-
-    for (genvar r = 0; r < MATERIALS; r++) begin : g_rank
-      assign choice[r+1] = choice[r] | ({WAVE_BUFFERS{rank[s] == TAKEN_BITS'(r)}} & candidate[r]);
-    end
-
-    assign new_buffer[s] = {WAVE_BUFFERS{needs_buffer[s]}} & choice[MATERIALS];
-    assign first_buffer[s] = (wave_fill[s] != 3'd0) ? open_buffer[s] : new_buffer[s];
     assign last_buffer[s] = spill[s] ? new_buffer[s] : first_buffer[s];
-
-    // rotate the quads by the wave pointer, modulo four
-    for (genvar m = 0; m < ROTATION; m++) begin : g_rotate
-      logic [ROTATION-1:0][ENTRY_BITS-1:0] source;
-
-      for (genvar k = 0; k < ROTATION; k++) begin : g_source
-        assign source[k] = {ENTRY_BITS{wave_fill[s][1:0] == 2'((m - k) & (ROTATION - 1))}}
-                         & {former_coarse[s], former_info[s][k], former_data[s][k]};
-      end
-
-      assign rotated[s][m] = source[0] | source[1] | source[2] | source[3];
-    end
 
     // the issue rule guarantees a candidate for every buffer taken
     always_ff @(posedge clk) begin
@@ -169,15 +178,10 @@ module csl_recompact
     end
   end
 
-  always_ff @(posedge clk) begin
-    open_buffer <= last_buffer;
-  end
-
   // write the buffers, each position behind its own clock gate
   for (genvar b = 0; b < WAVE_BUFFERS; b++) begin : g_buffer
-    logic [MATERIALS-1:0]                           owner;
     logic [MATERIALS:0][WAVE_QUADS-1:0]             write;
-    logic [MATERIALS:0][ROTATION-1:0][ENTRY_BITS-1:0] entry_in;
+    logic [MATERIALS:0][COARSE_PIXELS-1:0][ENTRY_BITS-1:0] entry_in;
     logic [MATERIALS:0][MATERIAL_BITS-1:0]          material_in;
 
     assign write[0] = '0;
@@ -185,12 +189,17 @@ module csl_recompact
     assign material_in[0] = '0;
 
     for (genvar s = 0; s < MATERIALS; s++) begin : g_slot
-      assign owner[s] = first_buffer[s][b] | new_buffer[s][b];
+      logic [COARSE_PIXELS-1:0][ENTRY_BITS-1:0] quads;
+
+      for (genvar m = 0; m < COARSE_PIXELS; m++) begin : g_quad
+        assign quads[m] = {former_coarse[s], former_info[s][m], former_data[s][m]};
+      end
+
       assign write[s+1] = write[s]
                         | ({WAVE_QUADS{first_buffer[s][b]}} & first_write[s])
                         | ({WAVE_QUADS{new_buffer[s][b] & spill[s]}} & second_write[s]);
-      assign entry_in[s+1] = entry_in[s] | ({(ROTATION * ENTRY_BITS){owner[s]}} & rotated[s]);
-      assign material_in[s+1] = material_in[s] | ({MATERIAL_BITS{owner[s]}} & former_material[s]);
+      assign entry_in[s+1] = entry_in[s] | ({(COARSE_PIXELS * ENTRY_BITS){owner[s][b]}} & quads);
+      assign material_in[s+1] = material_in[s] | ({MATERIAL_BITS{owner[s][b]}} & former_material[s]);
     end
 
     for (genvar j = 0; j < WAVE_QUADS; j++) begin : g_position
@@ -205,7 +214,7 @@ module csl_recompact
       );
 
       always_ff @(posedge position_clk) begin
-        entry <= entry_in[MATERIALS][j % ROTATION];
+        entry <= entry_in[MATERIALS][j % COARSE_PIXELS];
       end
 
       assign buffer_quad[b][j] = entry;
@@ -237,7 +246,6 @@ module csl_recompact
   logic [MATERIALS-1:0]                   offered_flag;
   logic [MATERIALS-1:0]                   spare_flag;
   logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] found;
-  logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] next_candidate;
   logic [MATERIALS-1:0][WAVE_BUFFERS-1:0] next_spare;
 
   always_comb begin
@@ -315,7 +323,7 @@ module csl_recompact
   logic [PUSHES-1:0][3:0]              push_place;
 
   for (genvar s = 0; s < MATERIALS; s++) begin : g_close
-    assign push_onehot[2*s] = open_buffer[s];
+    assign push_onehot[2*s] = first_buffer[s];
     assign push_count[2*s] = 4'(WAVE_QUADS);
     assign push_onehot[2*s+1] = last_buffer[s];
     assign push_count[2*s+1] = 4'(wave_end[s][2:0]);

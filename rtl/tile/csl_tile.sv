@@ -86,6 +86,7 @@ module csl_tile
   logic [MATERIALS-1:0][COARSE_PIXELS-1:0][QUAD_INFO_BITS-1:0] former_info;
 
   // wave storage
+  logic [MATERIALS-1:0][COARSE_PIXELS-1:0] append_rotation;
   logic [3:0]                              buffers_used;
   logic [MATERIALS-1:0][2:0]               wave_fill;
   logic                                    queue_valid;
@@ -189,6 +190,7 @@ module csl_tile
     .match_covered      (match_covered),
     .match_coarse       (match_coarse),
     .match_count        (match_count),
+    .append_rotation    (append_rotation),
     .former_last        (former_last),
     .former_material    (former_material),
     .former_x           (former_x),
@@ -212,6 +214,7 @@ module csl_tile
     .former_coarse      (former_coarse),
     .former_data        (former_data),
     .former_info        (former_info),
+    .append_rotation    (append_rotation),
     .buffers_used       (buffers_used),
     .wave_fill          (wave_fill),
     .queue_valid        (queue_valid),
