@@ -23,11 +23,23 @@ registered ``disp_ready`` with a skid beat, a staging register with a one-hot
 buffer select ahead of the output register, and write masks computed one
 stage earlier.
 
-==========  ==========  ========
-Run         WNS (ps)    TNS (ns)
-==========  ==========  ========
-1           -388.9      -2994.3
-2           -179.3      -129.6
-==========  ==========  ========
+Run 4 (commit e1a8b91) has those three fixes, and the rotation by the wave
+pointer moved into the quad former as a one-hot registered a cycle early. The
+worst slack is now positive::
+
+  +50.7  depth 15  u_dispatch.skid_valid -> u_dispatch.position[*]
+  +53.4  depth 9   u_match.match_coarse[*] -> u_quad_former.former_data[*]
+  +57.9  depth 15  u_recompact.queue_size[*] -> u_recompact.queue_entry_buffer[*]
+
+The first beat of a wave now leaves two cycles later (cycle 9 after the
+issue, not 7), which the specification states.
+
+==========  ==========  ========  ===========
+Run         WNS (ps)    TNS (ns)  Placed cells
+==========  ==========  ========  ===========
+1           -388.9      -2994.3   62,919
+2           -179.3      -129.6    69,740
+4           +50.7       0         64,125
+==========  ==========  ========  ===========
 
 Not run: clock tree, hold, routing.

@@ -30,7 +30,7 @@ records are in `runs/`.
 | Coverage | 90% lines and branches | pass, nothing uncovered | same run |
 | Tile cells | about 25,000 (ceiling 50,000) | 66,582 synthesized | tile synthesis, commit 8086d7c (miss, see below) |
 | Top cells | about 14,000 (ceiling 28,000) | about 15,500 | top synthesis, commit 8086d7c |
-| Tile setup at placement, SS | WNS at least -42 ps | -179.3 ps | `make tile-place`, commit 8086d7c (miss) |
+| Tile setup at placement, SS | WNS at least -42 ps | +50.7 ps, TNS 0 | `make tile-place`, commit e1a8b91 |
 | Top setup at placement, SS | WNS at least -42 ps | -235.2 ps; bank paths +49.5 ps and better | `make top-place`, commit 1c4791a (miss) |
 | Tile shape | near-square, 54% start | 208.224 x 93.6 um, 54.0% | `make tile-floorplan`, commit 8086d7c (aspect miss) |
 | Channels | at most 10 um | 9.936 um | `make top-floorplan`, commit 1c4791a |
@@ -46,8 +46,9 @@ records are in `runs/`.
   `runs/sizing.rst`); the storage alone is 13,900 flip-flops.
 - Because the tile height is fixed at 93.6 um by the bank group beside it,
   the tile is 2.2 times as wide as tall, against the near-square target.
-- Placed timing misses at both levels. The causes and fixes are in
-  `runs/first_placement.rst` and `runs/top_placement.rst`.
+- Placed timing meets at the tile and misses at the top's own logic. The
+  causes and fixes are in `runs/first_placement.rst` and
+  `runs/top_placement.rst`.
 - Scan stitching, clock trees, routing, GDS, the hand-off views, power and
   IR drop, flat timing and a whole `signoff run` have not been done.
 
