@@ -34,9 +34,14 @@ early-top: top-synth
 model:
 	python3 model/tile_cycle_model.py
 
+# four-state reset simulation: no control output unknown after reset
+.PHONY: reset-x
+reset-x:
+	scripts/reset_x_sim.sh
+
 # the function checks and the flow side by side
 ci:
-	$(MAKE) -j 3 bench-tile bench-top ci-flow
+	$(MAKE) -j 3 bench-tile bench-top ci-flow reset-x
 
 ci-flow: tile-ci
 	$(MAKE) early-tile early-top
