@@ -121,8 +121,10 @@ in the next cycle. ``awready``, ``wready`` and ``arready`` are registered, so
 a request is taken no earlier than one cycle after it is offered.
 
 A write and a read accepted in the same cycle to the same register: the read
-returns the value from before the write. A read of a counter returns its
-value at the ``aclk`` edge that accepts the read.
+returns the value from before the write. A read of a counter returns the
+events of every ``clk`` cycle that ended three or more ``clk`` edges before
+the ``aclk`` edge that accepts the read: each event is registered twice on its
+way to the counter, so that the counters can be read from flip-flops only.
 
 Registers
 ---------
@@ -143,8 +145,10 @@ Offset      Name        Access  Reset    Contents
 - ``FILL_EN`` at 0 lets a burst under way finish and then holds both
   ``l2_c_ready`` low.
 - ``CLEAR`` sets FILLED, DONE, WAVES, STALLS and ``L2_ERROR`` to zero once.
-  It acts on the ``clk`` side one to two ``clk`` cycles after the write is
-  accepted; an event in that cycle is lost.
+  The ``clk`` side acts on the rising edge of the one-``aclk``-cycle pulse
+  only. The counters read zero from the fourth ``clk`` edge after the
+  ``aclk`` edge that accepts the write, and the events of the ``clk`` cycle
+  that ends at the first of those edges are lost.
 - ``BUSY`` is 1 while any slot is filled, any burst is under way, any tile
   holds a released descriptor or offers a dispatch beat, or a tile finished a
   descriptor in the last 7 cycles (the depth from its last read to its last
@@ -200,8 +204,8 @@ Case                                          Outcome
 ============================================  =============================================
 List write and list read on one macro in one  The write (fill) goes first. The read
 cycle                                         (release) is made in the next free cycle.
-A burst opening and a release to one tile in  The release goes first; the burst opens one
-one cycle                                     to five cycles later. A release into a pair
+A burst opening and a release to one tile in  The release goes first; the burst opens two
+one cycle                                     to six cycles later. A release into a pair
                                               with an open burst waits for its last beat.
 A fill into a pair that the tile is reading   Never happens: the burst waits until the
                                               tile's descriptors in that pair are done.

@@ -48,7 +48,8 @@ East (spine)   ``id_*``, ``work_*``, ``clk``,         M4          620
                ``rst_n``, ``scan_*``
 West (outer)   ``disp_*``                             M4          312
 South          ``l1_in``                              M3          512
-North          ``l1_out``, bit *i* above ``l1_in[i]`` M3          512
+North          ``l1_out``, bit *i* above              M3          512
+               ``l1_in[i]``
 =============  =====================================  ==========  =======
 
 ``id_data[255:0]`` sits beside the lower bank and ``id_data[511:256]``

@@ -286,10 +286,15 @@ continuously. Its reads of one screen tile never span a burst into the same
 pair, so neither rule delays anything once the tiles keep the fill rate.
 
 A burst opens in the cycle in which ``l2_c_ready`` is first offered for its
-first beat. A release waiting for the tile that the next burst goes to is made
-first, and the port offers ``ready`` once it has been made, one to five cycles
-later. A release into a pair that a burst has opened waits until the burst's
-last beat has been written, so the tile may wait up to 17 cycles. When a tile
+first beat; its pair and slot are chosen from the slot state of the cycle
+before. A release waiting for the tile that the next burst goes to is made
+first, and the port offers ``ready`` once it has been made, two to six cycles
+later. Releases are requested in one cycle and granted in the next, and
+``work_valid`` follows three cycles after the grant, so from the cycle in which
+``work_ready`` rises a descriptor arrives five cycles later at the earliest.
+A release into a pair that a burst has opened waits until the burst's last
+beat has been written, so its grant may come up to 18 cycles after the burst
+opens. When a tile
 falls behind the fill rate, its released descriptors can hold both pairs, and
 the port then waits for that tile as well.
 

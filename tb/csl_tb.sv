@@ -758,13 +758,15 @@ module csl_tb;
     return candidates[candidates.size() - 1];
   endfunction
 
-  // A counter read accepted at edge at returns the value held at that
-  // edge, which counts the events up to the edge before.
+  // A counter read accepted at edge at counts the events of the cycles that
+  // ended three or more edges before it.
+  localparam int COUNTER_LAG = 3;
+
   function automatic bit counter_ok(int kind, logic [31:0] value, longint at);
     edge_q_t candidates;
-    candidates = zero_candidates(at - 1);
+    candidates = zero_candidates(at - COUNTER_LAG);
     foreach (candidates[i])
-      if (32'(hist(kind, at - 1) - hist(kind, candidates[i])) == value)
+      if (32'(hist(kind, at - COUNTER_LAG) - hist(kind, candidates[i])) == value)
         return 1'b1;
     return 1'b0;
   endfunction
@@ -874,9 +876,9 @@ module csl_tb;
     axi_read(addr, data, resp, accepted);
     if (resp != 2'b00 || !counter_ok(kind, data, accepted)) begin
       longint zero;
-      zero = last_zero(accepted - 1);
+      zero = last_zero(accepted - COUNTER_LAG);
       fail($sformatf("%s reads %0d at edge %0d, bench counts %0d since the last zero at edge %0d", name, data,
-                     accepted, hist(kind, accepted - 1) - hist(kind, zero), zero));
+                     accepted, hist(kind, accepted - COUNTER_LAG) - hist(kind, zero), zero));
     end
   endtask
 

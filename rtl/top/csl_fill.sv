@@ -45,34 +45,49 @@ module csl_fill
   output logic              error
 );
 
+  logic         reset_n;
   logic         ready;
+  logic         port_ready;
   logic         accept;
-  logic [3:0]   beat;
-  logic [3:0]   beat_next;
-  logic         burst_end;
-  logic [1:0]   tile;
-  logic [1:0]   tile_next;
-  logic         ready_next;
   logic         accepted;
   logic [3:0]   position;
   logic [1:0]   accepted_tile;
+  logic         at_first;
+  logic         at_last;
+  logic [1:0]   tile;
+  logic         ready_idle;
+  logic         ready_taken;
+  logic         ready_valid;
+  logic         ready_next;
   logic         pair;
   logic [1:0]   slot;
   logic [511:0] data;
   logic         first;
   logic         last;
 
-  // hold ready low while the core logic is in reset
-  assign l2_ready = ready & rst_n;
-  assign accept = l2_valid & l2_ready;
+  // Keep this copy of the last reset stage, which synthesis would otherwise
+  // merge with those of the other units.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
-  // count beats and bursts
-  assign burst_end = accept & (beat == 4'd15);
-  assign beat_next = accept ? beat + 4'd1 : beat;
-  assign tile_next = burst_end ? tile + 2'd1 : tile;
+  // Place of the port in its burst. Only accepted, stall and the two ready
+  // registers see l2_valid, which arrives late from across the die. The
+  // count of beats is kept one cycle behind, in position, and corrected with
+  // accepted.
+  assign accept = l2_valid & ready;
+  assign at_first = accepted ? position == 4'd15 : position == 4'd0;
+  assign at_last = accepted ? position == 4'd14 : position == 4'd15;
+  assign tile = accepted_tile + 2'(accepted & (position == 4'd15));
 
-  // keep ready high inside a burst, else offer it to the next tile
-  assign ready_next = (beat_next != 4'd0) | (fill_enable & open_allowed[tile_next]);
+  // Form ready for both outcomes of the beat from registers only, so that
+  // l2_valid just selects one. Inside a burst ready stays high, after its
+  // last beat it is offered to the next tile.
+  assign ready_idle = ~at_first | (fill_enable & open_allowed[tile]);
+  assign ready_taken = ~at_last | (fill_enable & open_allowed[tile + 2'd1]);
+  assign ready_valid = ready ? ready_taken : ready_idle;
+  assign ready_next = l2_valid ? ready_valid : ready_idle;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -84,29 +99,47 @@ module csl_fill
     y <= l2_y;
   end
 
+  // The ready registers take the reset one stage early as well, so that
+  // l2_ready is low from the edge at which the rest of the fill enters reset
+  // and stays low until the edge after it leaves it. l2_ready has its own
+  // copy, kept apart in synthesis, so that it can be placed at the pin.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n || !reset_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= ready_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n || !reset_n) begin
+      port_ready <= 1'b0;
+    end else begin
+      port_ready <= ready_next;
+    end
+  end
+
+  assign l2_ready = port_ready;
+
   // burst control
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready <= 1'b0;
-      beat <= 4'd0;
-      tile <= 2'd0;
+    if (!reset_n) begin
       accepted <= 1'b0;
+      stall <= 1'b0;
       position <= 4'd0;
       accepted_tile <= 2'd0;
       pair <= 1'b0;
       slot <= 2'd0;
-      stall <= 1'b0;
       error <= 1'b0;
     end else begin
-      ready <= ready_next;
-      beat <= beat_next;
-      tile <= tile_next;
       accepted <= accept;
-      position <= beat;
+      stall <= l2_valid & ~ready;
+      position <= position + 4'(accepted);
       accepted_tile <= tile;
-      stall <= l2_valid & ~l2_ready;
       error <= accepted & ((first != (position == 4'd0)) | (last != (position == 4'd15)));
-      if (beat == 4'd0) begin
+      if (at_first) begin
         pair <= chosen_pair[tile];
         slot <= chosen_slot[tile];
       end
@@ -114,9 +147,9 @@ module csl_fill
   end
 
   // burst state to the scheduler
-  assign open_window = ready & (beat == 4'd0);
+  assign open_window = ready & at_first;
   assign target_tile = tile;
-  assign burst_busy = (beat != 4'd0) | accepted;
+  assign burst_busy = ~at_first | accepted;
   assign burst_tile = accepted_tile;
   assign burst_pair = pair;
   assign burst_slot = slot;

@@ -33,6 +33,7 @@ module csl_regs
   output logic        fill_enable,
   output logic        clear,
   input  logic [7:0]  tile_busy,
+  input  logic        busy,
   input  logic        l2_error,
   input  logic [31:0] filled,
   input  logic [31:0] done,
@@ -68,19 +69,28 @@ module csl_regs
   assign write_register = axi_awaddr[4:2];
   assign read_register = axi_araddr[4:2];
 
-  // no handshake while the block is in reset
-  assign axi_awready = write_ready & reset_n;
-  assign axi_wready = write_ready & reset_n;
-  assign axi_arready = read_ready & reset_n;
+  assign axi_awready = write_ready;
+  assign axi_wready = write_ready;
+  assign axi_arready = read_ready;
+
+  // The ready registers also take aresetn straight from the port, so that
+  // no request is taken from the edge at which the block enters reset.
+  always_ff @(posedge aclk) begin
+    if (!aresetn || !reset_n) begin
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
+    end else begin
+      write_ready <= axi_awvalid & axi_wvalid & ~axi_bvalid & ~write_ready;
+      read_ready <= axi_arvalid & ~axi_rvalid & ~read_ready;
+    end
+  end
 
   // write channel
   always_ff @(posedge aclk) begin
     if (!reset_n) begin
-      write_ready <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_bresp <= OKAY;
     end else begin
-      write_ready <= axi_awvalid & axi_wvalid & ~axi_bvalid & ~write_ready;
       if (write_fire) begin
         axi_bvalid <= 1'b1;
         axi_bresp <= write_valid_address ? OKAY : SLVERR;
@@ -113,7 +123,7 @@ module csl_regs
   always_comb begin
     case (read_register)
       3'd0: read_value = {30'd0, 1'b0, fill_enable};
-      3'd1: read_value = {16'd0, tile_busy, 6'd0, l2_error, |tile_busy};
+      3'd1: read_value = {16'd0, tile_busy, 6'd0, l2_error, busy};
       3'd2: read_value = filled;
       3'd3: read_value = done;
       3'd4: read_value = waves;
@@ -126,11 +136,9 @@ module csl_regs
   // read channel
   always_ff @(posedge aclk) begin
     if (!reset_n) begin
-      read_ready <= 1'b0;
       axi_rvalid <= 1'b0;
       axi_rresp <= OKAY;
     end else begin
-      read_ready <= axi_arvalid & ~axi_rvalid & ~read_ready;
       if (read_fire) begin
         axi_rvalid <= 1'b1;
         axi_rresp <= read_valid_address ? OKAY : SLVERR;

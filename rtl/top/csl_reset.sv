@@ -3,19 +3,18 @@
 module csl_reset (
   input  logic clk,
   input  logic rst_n,
-  output logic tile_rst_n,
-  output logic core_rst_n
+  output logic unit_rst_n
 );
 
-  logic [3:0] stage;
+  logic [2:0] stage;
 
-  // The tiles register tile_rst_n once more, so the top's own logic takes
-  // the fourth stage and both leave reset on the same edge.
+  // Every unit, the tiles included, registers unit_rst_n once more in its
+  // own flop, so the whole core leaves reset on one edge without a single
+  // flop driving all of it.
   always_ff @(posedge clk) begin
-    stage <= {stage[2:0], rst_n};
+    stage <= {stage[1:0], rst_n};
   end
 
-  assign tile_rst_n = stage[2];
-  assign core_rst_n = stage[3];
+  assign unit_rst_n = stage[2];
 
 endmodule

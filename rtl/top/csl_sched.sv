@@ -44,6 +44,7 @@ module csl_sched
 
   // status
   output logic [7:0]       tile_busy,
+  output logic             busy,
   output logic             l2_error,
   output logic [31:0]      filled,
   output logic [31:0]      done,
@@ -52,6 +53,7 @@ module csl_sched
 );
 
   logic [7:0] done_events;
+  logic [7:0] tile_busy_next;
 
   for (genvar column = 0; column < 2; column++) begin : g_column
     csl_sched_column u_column (
@@ -81,8 +83,14 @@ module csl_sched
       .work_done    (work_done[4*column+:4]),
       .disp_valid   (disp_valid[4*column+:4]),
       .done_events  (done_events[4*column+:4]),
-      .tile_busy    (tile_busy[4*column+:4])
+      .tile_busy    (tile_busy[4*column+:4]),
+      .tile_busy_next (tile_busy_next[4*column+:4])
     );
+  end
+
+  // any tile busy, registered for the register block
+  always_ff @(posedge clk) begin
+    busy <= |tile_busy_next;
   end
 
   csl_counters u_counters (

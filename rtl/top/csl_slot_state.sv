@@ -40,7 +40,8 @@ module csl_slot_state
   // status
   input  logic        disp_valid,
   output logic        done_event,
-  output logic        busy
+  output logic        busy,
+  output logic        busy_next
 );
 
   // The last waves of a descriptor close four cycles after work_done and
@@ -48,6 +49,7 @@ module csl_slot_state
   localparam logic [2:0] DRAIN_CYCLES = 3'd7;
 
   // slot index is {pair, slot}
+  logic             reset_n;
   logic [7:0]       free;
   logic [7:0][2:0]  order;
   logic [3:0]       fill_pointer;
@@ -57,17 +59,26 @@ module csl_slot_state
   logic [7:0][15:0] coordinates;
   logic             ready_seen;
   logic             taken;
-  logic             in_flight;
+  logic [1:0]       in_flight;
   logic             done_seen;
   logic [2:0]       drain;
   logic [1:0]       available;
   logic [2:0]       free_count [2];
   logic [2:0]       chosen_free;
+  logic             pair_choice;
+  logic [1:0]       slot_choice;
   logic             request;
   logic [2:0]       head;
   logic [2:0]       done_index;
   logic [2:0]       fill_index;
   logic [15:0]      head_coordinates;
+
+  // Keep this copy of the last reset stage, which synthesis would otherwise
+  // merge with those of the other units.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // find the candidate pairs
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
@@ -77,15 +88,24 @@ module csl_slot_state
 
   // take the pair with fewer free slots, pair 0 on a tie
   assign candidate = |available;
-  assign chosen_pair = available[1] & (~available[0] | (free_count[1] < free_count[0]));
-  assign chosen_free = chosen_pair ? free[6:4] : free[2:0];
+  assign pair_choice = available[1] & (~available[0] | (free_count[1] < free_count[0]));
+  assign chosen_free = pair_choice ? free[6:4] : free[2:0];
 
   // take its lowest free slot
-  assign chosen_slot[0] = ~chosen_free[0] & (chosen_free[1] | ~chosen_free[2]);
-  assign chosen_slot[1] = ~chosen_free[0] & ~chosen_free[1];
+  assign slot_choice[0] = ~chosen_free[0] & (chosen_free[1] | ~chosen_free[2]);
+  assign slot_choice[1] = ~chosen_free[0] & ~chosen_free[1];
+
+  // Register the choice. The fill takes it with the first beat, one cycle
+  // after it was made, and it is still valid then, because in that cycle a
+  // slot or pair of this tile can only become free. A waiting release holds
+  // the port off the tile, and the last burst into it ended long before.
+  always_ff @(posedge clk) begin
+    chosen_pair <= pair_choice;
+    chosen_slot <= slot_choice;
+  end
 
   // ask for a release when the tile wants work
-  assign request = ready_seen & ~work_valid & ~taken & ~in_flight;
+  assign request = ready_seen & ~work_valid & ~taken & ~|in_flight;
   assign release_wait = request & (fill_pointer != release_pointer);
   assign head = order[release_pointer[2:0]];
   assign head_pair = head[2];
@@ -96,7 +116,7 @@ module csl_slot_state
 
   // slot and pair state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       free <= 8'hff;
       fill_pointer <= 4'd0;
       release_pointer <= 4'd0;
@@ -139,18 +159,18 @@ module csl_slot_state
 
   // work handshake
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ready_seen <= 1'b0;
       taken <= 1'b0;
-      in_flight <= 1'b0;
+      in_flight <= 2'd0;
       done_seen <= 1'b0;
       work_valid <= 1'b0;
     end else begin
       ready_seen <= work_ready;
       taken <= work_valid & work_ready;
-      in_flight <= grant;
+      in_flight <= {in_flight[0], grant};
       done_seen <= work_done;
-      if (in_flight) begin
+      if (in_flight[1]) begin
         work_valid <= 1'b1;
       end else if (work_ready) begin
         work_valid <= 1'b0;
@@ -158,32 +178,36 @@ module csl_slot_state
     end
   end
 
-  // load the descriptor, list one cycle after the grant
+  // Follow the head while no descriptor is on its way, so that the grant
+  // needs no load enable. The list comes two cycles after the grant, because
+  // the list macro takes its address from a register.
   always_ff @(posedge clk) begin
-    if (grant) begin
+    if (!work_valid && in_flight == 2'd0) begin
       work_pair <= head_pair;
       work_slot <= head_slot;
       work_x <= head_coordinates[7:0];
       work_y <= head_coordinates[15:8];
     end
-    if (in_flight) begin
+    if (in_flight[1]) begin
       work_list <= list_data;
     end
   end
 
   // tile busy
+  assign busy_next = reset_n & (~&free | fill_active | work_valid | (|in_flight) | done_seen | (drain != 3'd0) | disp_valid);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       drain <= 3'd0;
-      busy <= 1'b0;
-    end else begin
-      if (done_seen) begin
-        drain <= DRAIN_CYCLES;
-      end else if (drain != 3'd0) begin
-        drain <= drain - 3'd1;
-      end
-      busy <= ~&free | fill_active | work_valid | in_flight | done_seen | (drain != 3'd0) | disp_valid;
+    end else if (done_seen) begin
+      drain <= DRAIN_CYCLES;
+    end else if (drain != 3'd0) begin
+      drain <= drain - 3'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    busy <= busy_next;
   end
 
   assign done_event = done_seen;

@@ -127,8 +127,7 @@ module csl_top
   output logic [1:0]   axi_rresp
 );
 
-  logic             tile_rst_n;
-  logic             core_rst_n;
+  logic             unit_rst_n;
 
   // fill to scheduler, index is the column
   logic [1:0]       open_window;
@@ -175,6 +174,7 @@ module csl_top
   logic              fill_enable;
   logic              clear;
   logic [7:0]        tile_busy;
+  logic              busy;
   logic              l2_error;
   logic [31:0]       filled;
   logic [31:0]       done;
@@ -188,14 +188,13 @@ module csl_top
   csl_reset u_reset (
     .clk        (clk),
     .rst_n      (rst_n),
-    .tile_rst_n (tile_rst_n),
-    .core_rst_n (core_rst_n)
+    .unit_rst_n (unit_rst_n)
   );
 
   // fill of column 0
   csl_fill u_fill_0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n),
     .fill_enable  (fill_enable),
     .l2_valid     (l2_0_valid),
     .l2_ready     (l2_0_ready),
@@ -229,7 +228,7 @@ module csl_top
   // fill of column 1
   csl_fill u_fill_1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n),
     .fill_enable  (fill_enable),
     .l2_valid     (l2_1_valid),
     .l2_ready     (l2_1_ready),
@@ -263,7 +262,7 @@ module csl_top
   // scheduler, list memories and counters
   csl_sched u_sched (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n),
     .clear        (clear),
     .open_window  (open_window),
     .target_tile  (target_tile),
@@ -293,6 +292,7 @@ module csl_top
     .disp_ready   (disp_ready),
     .disp_last    (disp_last),
     .tile_busy    (tile_busy),
+    .busy         (busy),
     .l2_error     (l2_error),
     .filled       (filled),
     .done         (done),
@@ -324,6 +324,7 @@ module csl_top
     .fill_enable  (fill_enable),
     .clear        (clear),
     .tile_busy    (tile_busy),
+    .busy         (busy),
     .l2_error     (l2_error),
     .filled       (filled),
     .done         (done),
@@ -353,7 +354,7 @@ module csl_top
   // tile 0
   csl_tile u_tile_0 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (unit_rst_n),
     .scan_en    (scan_en),
     .scan_in    (scan_tile_in[15:0]),
     .scan_out   (scan_tile_out[15:0]),
@@ -382,7 +383,7 @@ module csl_top
   // tile 1
   csl_tile u_tile_1 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (unit_rst_n),
     .scan_en    (scan_en),
     .scan_in    (scan_tile_in[31:16]),
     .scan_out   (scan_tile_out[31:16]),
@@ -411,7 +412,7 @@ module csl_top
   // tile 2
   csl_tile u_tile_2 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (unit_rst_n),
     .scan_en    (scan_en),
     .scan_in    (scan_tile_in[47:32]),
     .scan_out   (scan_tile_out[47:32]),
@@ -440,7 +441,7 @@ module csl_top
   // tile 3
   csl_tile u_tile_3 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (unit_rst_n),
     .scan_en    (scan_en),
     .scan_in    (scan_tile_in[63:48]),
     .scan_out   (scan_tile_out[63:48]),
@@ -469,7 +470,7 @@ module csl_top
   // tile 4
   csl_tile u_tile_4 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (unit_rst_n),
     .scan_en    (scan_en),
     .scan_in    (scan_tile_in[79:64]),
     .scan_out   (scan_tile_out[79:64]),
@@ -498,7 +499,7 @@ module csl_top
   // tile 5
   csl_tile u_tile_5 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (unit_rst_n),
     .scan_en    (scan_en),
     .scan_in    (scan_tile_in[95:80]),
     .scan_out   (scan_tile_out[95:80]),
@@ -527,7 +528,7 @@ module csl_top
   // tile 6
   csl_tile u_tile_6 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (unit_rst_n),
     .scan_en    (scan_en),
     .scan_in    (scan_tile_in[111:96]),
     .scan_out   (scan_tile_out[111:96]),
@@ -556,7 +557,7 @@ module csl_top
   // tile 7
   csl_tile u_tile_7 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (unit_rst_n),
     .scan_en    (scan_en),
     .scan_in    (scan_tile_in[127:112]),
     .scan_out   (scan_tile_out[127:112]),
