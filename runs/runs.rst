@@ -13,6 +13,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold   Overflow   
 2    tile        8086d7c   placement   -179.3     -129.6      --     0.099      --    69,740      first_placement
 3    top         1c4791a   placement   -235.2     -17.8       --     --         --    56,050      top_placement
 4    tile        e1a8b91   placement   +50.7      0           --     --         --    64,125      first_placement
+5    top         9e61863   placement   -84.8      -0.25       --     --         --    55,854      top_placement
 ===  ==========  ========  ==========  =========  ==========  =====  =========  ====  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

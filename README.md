@@ -31,7 +31,7 @@ records are in `runs/`.
 | Tile cells | about 25,000 (ceiling 50,000) | 66,582 synthesized | tile synthesis, commit 8086d7c (miss, see below) |
 | Top cells | about 14,000 (ceiling 28,000) | about 15,500 | top synthesis, commit 8086d7c |
 | Tile setup at placement, SS | WNS at least -42 ps | +50.7 ps, TNS 0 | `make tile-place`, commit e1a8b91 |
-| Top setup at placement, SS | WNS at least -42 ps | -235.2 ps; bank paths +49.5 ps and better | `make top-place`, commit 1c4791a (miss) |
+| Top setup at placement, SS | WNS at least -42 ps | -84.8 ps (L2 ready only); bank paths +60.4 ps and better | `make top-place`, commit 9e61863 (miss) |
 | Tile shape | near-square, 54% start | 208.224 x 93.6 um, 54.0% | `make tile-floorplan`, commit 8086d7c (aspect miss) |
 | Channels | at most 10 um | 9.936 um | `make top-floorplan`, commit 1c4791a |
 | Setup and hold, every mode and corner, routed | no violation | not run | |
