@@ -28,7 +28,7 @@ bench-top:
 early-tile: tile-place
 	signoff run signoff/csl_tile.toml --early build/csl_tile/4_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/tile-early
 
-early-top: top-synth
+early-top: top-synth $(TOP_TILE_VIEWS)
 	signoff run signoff/csl_top.toml --early build/csl_top/1_synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/top-early
 
 model:

@@ -60,9 +60,11 @@ $(TILE_DIR)/5_abstract.sha: $(TILE_DIR)/4_place.odb flow/tile/abstract.tcl $(TIL
 	$(tile_checksum)
 $(TILE_DIR)/csl_tile_ss.lib $(TILE_DIR)/csl_tile.lef &: $(TILE_DIR)/5_abstract.sha
 	$(call tile_run,5_abstract_slow,CORNER=slow $(TILE_OPENROAD) flow/tile/abstract.tcl)
+$(TILE_DIR)/csl_tile_tt.lib: $(TILE_DIR)/5_abstract.sha
+	$(call tile_run,5_abstract_typical,CORNER=typical $(TILE_OPENROAD) flow/tile/abstract.tcl)
 $(TILE_DIR)/csl_tile_ff.lib: $(TILE_DIR)/5_abstract.sha
 	$(call tile_run,5_abstract_fast,CORNER=fast $(TILE_OPENROAD) flow/tile/abstract.tcl)
-tile-abstract: $(TILE_DIR)/csl_tile.lef $(TILE_DIR)/csl_tile_ss.lib $(TILE_DIR)/csl_tile_ff.lib
+tile-abstract: $(TILE_DIR)/csl_tile.lef $(TILE_DIR)/csl_tile_ss.lib $(TILE_DIR)/csl_tile_tt.lib $(TILE_DIR)/csl_tile_ff.lib
 
 # Continuous integration: through placement, then the floorplan targets
 tile-ci: tile-place

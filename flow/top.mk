@@ -13,8 +13,9 @@ TOP_KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TILE_LEF ?= build/csl_tile/csl_tile.lef
 TILE_LIB_SLOW ?= build/csl_tile/csl_tile_ss.lib
 TILE_LIB_FAST ?= build/csl_tile/csl_tile_ff.lib
+TILE_LIB_TYPICAL ?= build/csl_tile/csl_tile_tt.lib
 export TILE_LEF TILE_LIB_SLOW TILE_LIB_FAST
-TOP_TILE_VIEWS = $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
+TOP_TILE_VIEWS = $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_TYPICAL) $(TILE_LIB_FAST)
 
 # Each stage rebuilds when the content of its inputs changes. Its .sha file
 # lists their checksums and is rewritten only when one of them differs.
