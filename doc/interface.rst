@@ -175,8 +175,9 @@ Port                Dir    Width   Function
 ``scan_in``         in     16      chain inputs
 ``scan_out``        out    16      chain outputs
 ``id_read``         out    1       bank read this cycle (registered)
-``id_pair``         out    1       pair to read (registered)
-``id_addr``         out    6       ``16*slot + footprint`` (registered)
+``id_pair``         out    1       pair to read (registered; valid with ``id_read``)
+``id_addr``         out    6       ``16*slot + footprint`` (registered; valid with
+                                   ``id_read``)
 ``id_data``         in     512     pair word, in the cycle after the read
 ``work_valid``      in     1       descriptor offered (registered at the top)
 ``work_ready``      out    1       descriptor taken at this edge if valid (registered)

@@ -239,8 +239,9 @@ The tile holds one descriptor for the screen tile that it is reading and can
 hold the next one. It asks for the next descriptor (``work_ready``) only when
 its holding register is empty and it is idle or has started the last pass of
 the current descriptor, so a released descriptor names a pair that the tile
-will read within one pass. The next descriptor's first read follows the last
-read of the current one in the next cycle. ``work_done`` pulses in the cycle
+will read within one pass. When the next descriptor is held, its first read
+follows the last read of the current one in the next cycle; a descriptor
+taken in the cycle of that last read starts one cycle later. ``work_done`` pulses in the cycle
 after the last bank read of a descriptor; from then the tile never reads that
 slot again.
 
