@@ -1,6 +1,7 @@
 // Greenfinch-CSL test stimulus
 package csl_stim_pkg;
 
+  import csl_pkg::MATERIALS;
   import csl_model_pkg::*;
 
   typedef enum int {
@@ -8,7 +9,13 @@ package csl_stim_pkg;
     GEN_VIRUS,
     GEN_UNEVEN,
     GEN_RANDOM,
-    GEN_MIXED
+    GEN_MIXED,
+    GEN_DENSE,
+    GEN_DENSE_PASS,
+    GEN_DENSE_ONE,
+    GEN_STAGGERED,
+    GEN_PASS_END,
+    GEN_BANDS
   } gen_t;
 
   typedef struct packed {
@@ -270,6 +277,98 @@ package csl_stim_pkg;
     return job;
   endfunction
 
+  // Every coarse pixel holds materials 0 to 2 of the shuffled set and one
+  // listed material, each pixel on its own triangle. Each listed one of the
+  // three then gives four fine quads in every footprint, which is exactly what
+  // the issue rule reserves for a footprint that is not yet counted.
+  function automatic job_t dense_job(int count);
+    job_t job;
+    logic [4:0] materials[8];
+    distinct_materials(materials);
+    job.list = make_list(materials, count);
+    job.x = 8'(rand32());
+    job.y = 8'(rand32());
+    job.words = '0;
+    for (int cp = 0; cp < 64; cp++) begin
+      int turn;
+      turn = below(4);
+      for (int l = 0; l < 4; l++) begin
+        int k;
+        k = (l + turn) % 4;
+        job.words[coarse_word(cp, l)] = make_word(k < 3 ? materials[k] : materials[below(count)], 11'(rand32()),
+                                                  {14'(rand32()), 2'(l)});
+      end
+    end
+    return job;
+  endfunction
+
+  // materials on bands of footprints; a band begins with part of the
+  // footprint before it
+  function automatic job_t band_layout(int count, int first[8], int last[8], int lead[8]);
+    job_t job;
+    logic [4:0] materials[8];
+    distinct_materials(materials);
+    job.list = make_list(materials, count);
+    job.x = 8'(rand32());
+    job.y = 8'(rand32());
+    for (int cp = 0; cp < 64; cp++) begin
+      logic [4:0] present[4];
+      int found;
+      found = 0;
+      for (int k = 0; k < count; k++)
+        if (found < 4 && ((cp / 4 >= first[k] && cp / 4 <= last[k]) ||
+                          (cp / 4 == first[k] - 1 && cp % 4 < lead[k]))) begin
+          present[found] = materials[k];
+          found++;
+        end
+      for (int l = 0; l < 4; l++)
+        job.words[coarse_word(cp, l)] = make_word(found == 0 ? materials[7] : present[l % found], 11'(rand32()),
+                                                  {14'(rand32()), 2'(l)});
+    end
+    return job;
+  endfunction
+
+  // Three materials on every coarse pixel, the third one starting a quad
+  // ahead. Its waves then close one footprint before the others, so the
+  // storage can stop with one buffer to spare, where the reservation of
+  // every uncounted footprint decides.
+  function automatic job_t staggered_job();
+    int first[8];
+    int last[8];
+    int lead[8];
+    for (int k = 0; k < 8; k++) begin
+      first[k] = 1;
+      last[k] = 15;
+      lead[k] = k == 2 ? 1 : 0;
+    end
+    return band_layout(3, first, last, lead);
+  endfunction
+
+  // Six materials. The first pass ends on footprints with few quads while
+  // the second begins with many, so the storage stops with footprints of
+  // both passes in flight and the exact count of the first footprint of the
+  // second pass decides.
+  function automatic job_t pass_end_job();
+    int first[8] = '{11, 9, 2, 1, 1, 0, 0, 0};
+    int last[8] = '{14, 14, 5, 3, 6, 3, 0, 0};
+    int lead[8] = '{2, 2, 0, 1, 0, 0, 0, 0};
+    return band_layout(6, first, last, lead);
+  endfunction
+
+  // random bands over one or two passes, so that waves close at every
+  // phase and pass ends meet a full storage
+  function automatic job_t band_job();
+    int first[8];
+    int last[8];
+    int lead[8];
+    for (int k = 0; k < 8; k++) begin
+      first[k] = below(k < 3 ? 12 : 3);
+      last[k] = first[k] + below(16 - first[k]);
+      lead[k] = below(4);
+    end
+    return band_layout(chance(50) ? 6 : 3, first, last, lead);
+  endfunction
+
   // virus: eight materials on whole coarse pixels, every pixel a different triangle
   function automatic job_t virus_job();
     return workload_job(0);
@@ -277,11 +376,17 @@ package csl_stim_pkg;
 
   function automatic job_t make_job(gen_t kind);
     case (kind)
-      GEN_WORKLOAD: return workload_job(50);
-      GEN_VIRUS:    return virus_job();
-      GEN_UNEVEN:   return uneven_job();
-      GEN_MIXED:    return chance(50) ? workload_job(50) : random_job();
-      default:      return random_job();
+      GEN_WORKLOAD:   return workload_job(50);
+      GEN_VIRUS:      return virus_job();
+      GEN_UNEVEN:     return uneven_job();
+      GEN_MIXED:      return chance(50) ? workload_job(50) : random_job();
+      GEN_DENSE:      return dense_job(8);
+      GEN_DENSE_PASS: return dense_job(MATERIALS);
+      GEN_DENSE_ONE:  return dense_job(1);
+      GEN_STAGGERED:  return staggered_job();
+      GEN_PASS_END:   return pass_end_job();
+      GEN_BANDS:      return band_job();
+      default:        return random_job();
     endcase
   endfunction
 

@@ -31,6 +31,7 @@ module csl_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_BURSTS = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_LAST_HELD = 3;
 
   // clocks and resets
   logic clk;
@@ -524,10 +525,13 @@ module csl_tb;
         ready_timer[t] = ready_state[t] ? between(1, 40) : between(1, 12);
     end
     ready_timer[t]--;
+
+    // READY_LAST_HELD takes three beats of a wave and holds the fourth
     case (ready_kind)
-      READY_BURSTS: ready = ready_state[t];
-      READY_RANDOM: ready = ready_state[t] && !chance(20);
-      default:      ready = 1'b1;
+      READY_BURSTS:    ready = ready_state[t];
+      READY_RANDOM:    ready = ready_state[t] && !chance(20);
+      READY_LAST_HELD: ready = beat_index[t] != 3;
+      default:         ready = 1'b1;
     endcase
     disp_ready[t] <= ready && !disp_hold[t];
   endtask
@@ -845,9 +849,10 @@ module csl_tb;
     if (addr[7:2] == REG_CTRL[7:2]) begin
       if (strb[0]) begin
         ctrl_value[0] = data[0];
-        // CLEAR acts once, one to two clk cycles after the write
+        // CLEAR acts once: the events of the cycle that ends one edge after
+        // the accepting edge are the first that it drops
         if (data[1]) begin
-          zeros.push_back('{accepted + 1, accepted + 2, 1'b1, 1'b1});
+          zeros.push_back('{accepted + 1, accepted + 1, 1'b1, 1'b1});
           l2_error_expected = 1'b0;
         end
       end
@@ -1517,13 +1522,17 @@ module csl_tb;
     counters_check();
     counters_check();
 
-    // CLEAR acts once, at a time that STALLS shows
-    $display("[%0d] CLEAR", cycle);
+    // Both ports offer a first beat with FILL_EN at 0, so STALLS counts two
+    // events in every cycle and shows exactly which cycle CLEAR dropped. A
+    // CLEAR that acted in both clk cycles of its pulse would drop two more.
+    $display("[%0d] CLEAR with both L2 ports stalled", cycle);
     l2_run = 2'b00;
     wait_until_idle(1000);
     l2_run = 2'b11;
     step(30);
     reg_write(REG_CTRL, 32'h2);
+    if (hist(KIND_STALLS, aw_edge + 2) - hist(KIND_STALLS, aw_edge) != 4)
+      fail("the L2 ports did not stall in both clk cycles of the CLEAR pulse");
     counters_check();
     done_check();
     reg_check(REG_CTRL, 32'h0, 32'h3, "CTRL after CLEAR");
@@ -1557,6 +1566,83 @@ module csl_tb;
     step(4);
     reg_check(REG_STATUS, 32'h0, 32'h2, "STATUS.L2_ERROR after CLEAR");
     step(200);
+  endtask
+
+  // Hold every dispatch port and fill until the L2 ports stop. Each tile
+  // takes bursts until no pair is a candidate, which the pass that it is
+  // stuck in decides, so the number of bursts on each port is exact.
+  task automatic fill_until_stall(gen_t kind, int bursts_wanted, string name);
+    longint start[2];
+    longint beats_before;
+    int still;
+
+    $display("[%0d] %s: dispatch held, filling until the L2 ports stall", cycle, name);
+    for (int c = 0; c < 2; c++)
+      start[c] = sb_bursts[c];
+    start_traffic(kind, READY_LAST_HELD, 0, 0);
+
+    // wait for 200 cycles without a beat on either port
+    still = 0;
+    while (still < 2 && cycle < 9000) begin
+      beats_before = beats_accepted[0] + beats_accepted[1];
+      step(100);
+      if (beats_accepted[0] + beats_accepted[1] == beats_before)
+        still++;
+      else
+        still = 0;
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      $display("[%0d] %s: L2 port %0d took %0d bursts", cycle, name, c, sb_bursts[c] - start[c]);
+      if (sb_bursts[c] - start[c] != bursts_wanted)
+        fail($sformatf("%s: L2 port %0d took %0d bursts before it stalled, expected %0d", name, c,
+                       sb_bursts[c] - start[c], bursts_wanted));
+      if (!(l2_valid[c] && !l2_ready[c] && sb_pos[c] == 0))
+        fail($sformatf("%s: L2 port %0d is not waiting with a first beat offered", name, c));
+    end
+    reg_check(REG_STATUS, 32'h0000_FF01, 32'h0000_FF03, {"STATUS with every tile stalled, ", name});
+    counters_check();
+
+    // let every wave out and check them all
+    l2_run = 2'b00;
+    ready_kind = READY_ALWAYS;
+    wait_until_idle(4000);
+    step(20);
+    reg_check(REG_STATUS, 32'h0, 32'h0000_FF03, {"STATUS after the drain, ", name});
+    counters_check();
+  endtask
+
+  // one screen tile on every tile, with dispatch held until the storage is full
+  task automatic held_screen_tile(gen_t kind, string name);
+    $display("[%0d] %s screen tile on every tile with dispatch held", cycle, name);
+    burst_limit[0] = bursts_started[0] + 4;
+    burst_limit[1] = bursts_started[1] + 4;
+    start_traffic(kind, READY_LAST_HELD, 0, 0);
+    step(300);
+    ready_kind = READY_ALWAYS;
+    wait_until_idle(1000);
+    burst_limit[0] = -1;
+    burst_limit[1] = -1;
+  endtask
+
+  // With eight dense materials every tile stops in the first pass of its
+  // first screen tile. It asks for no work there, so its other pair takes
+  // four bursts (4 + 16 a port). In a single pass it asks at once, so its
+  // other pair takes one burst, released at once (4 + 4). One material fits
+  // the storage whole, so each tile finishes one screen tile, stops in a
+  // second one in the same pair and is given a third in the other (4 + 4 + 4).
+  task automatic run_storage();
+    fill_until_stall(GEN_DENSE, 20, "eight materials");
+    fill_until_stall(GEN_DENSE_PASS, 8, "one pass");
+    fill_until_stall(GEN_DENSE_ONE, 12, "one material");
+
+    held_screen_tile(GEN_STAGGERED, "staggered");
+    held_screen_tile(GEN_PASS_END, "pass end");
+
+    // random bands against random dispatch stalls
+    $display("[%0d] random bands with random dispatch stalls", cycle);
+    start_traffic(GEN_BANDS, READY_RANDOM, 0, 0);
+    step(3000);
   endtask
 
   task automatic run_l1();
@@ -1707,7 +1793,10 @@ module csl_tb;
     case (test)
       "workload":     run_workload();
       "virus":        run_virus();
-      "backpressure": run_random_traffic(GEN_MIXED, READY_BURSTS, 10, 6000);
+      "backpressure": begin
+                        run_storage();
+                        run_random_traffic(GEN_MIXED, READY_BURSTS, 10, 6000);
+                      end
       "random":       run_random_traffic(GEN_RANDOM, READY_RANDOM, 25, 4400);
       "uneven":       run_uneven();
       "reset_core":   run_reset_core();
@@ -1733,7 +1822,7 @@ module csl_tb;
   initial begin
     int limit;
     limit = 14000;
-    if ($test$plusargs("test=virus"))
+    if ($test$plusargs("test=virus") || $test$plusargs("test=backpressure"))
       limit = 24000;
     while (cycle < limit)
       @(negedge clk);
