@@ -25,9 +25,9 @@ records are in `runs/`.
 | Fill rate, eight materials | 32.0 pixels a clock | 32.000 | bench `+test=workload`, commit 8086d7c |
 | Fill rate, uneven screen tile | 32.0 pixels a clock | 32.000 | bench `+test=uneven`, commit 8086d7c |
 | Power virus, L2 beat every cycle | 20,000 cycles | every cycle | bench `+test=virus`, commit 8086d7c |
-| Testbench | every run passes | 14 of 14 runs | `signoff run --only lock,design,bench`, both levels, commit 8086d7c |
-| Mutants | 26 of 30, 14 of 20 control | pass | `signoff run csl_top --only mutants,coverage`, commit 8086d7c |
-| Coverage | 90% lines and branches | pass, nothing uncovered | same run |
+| Testbench | every run passes | 10 of 10 runs (14 of 14 items) | `signoff run --only lock,design,bench`, both levels, commit c4d199a |
+| Mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20; tile 27 of 30 and 19 of 20 | `signoff run --only mutants` at both levels, bench of commit c4d199a |
+| Coverage | 90% lines and branches | pass at both levels, nothing uncovered | `signoff run --only mutants,coverage`, commit 8086d7c |
 | Tile cells | about 25,000 (ceiling 50,000) | 66,582 synthesized | tile synthesis, commit 8086d7c (miss, see below) |
 | Top cells | about 14,000 (ceiling 28,000) | about 15,500 | top synthesis, commit 8086d7c |
 | Tile setup at placement, SS | WNS at least -42 ps | +50.7 ps, TNS 0 | `make tile-place`, commit e1a8b91 |
@@ -50,7 +50,20 @@ records are in `runs/`.
   causes and fixes are in `runs/first_placement.rst` and
   `runs/top_placement.rst`.
 - Scan stitching, clock trees, routing, GDS, the hand-off views, power and
-  IR drop, flat timing and a whole `signoff run` have not been done.
+  IR drop, flat timing and a whole `signoff run` have not been done in a
+  landed state.
+- Surviving mutants: the list macro written on every access and the list
+  enable stuck at 1 (equivalent: only the word of the slot being released
+  can be overwritten, and it is refilled before it is read), a wave-buffer
+  clock gate's clock inverted (zero-delay simulation writes the same data
+  half a cycle early), the twelfth entry of the closing-order queue (never
+  used: the dispatch select keeps a buffer until its fourth beat leaves), and
+  two over-reservations in the issue rule, which move throughput by less
+  than the layouts already vary (60 to 81 cycles a screen tile on the uneven
+  layout with a backlog). No test separates the last two.
+- The wave-buffer assertion in `csl_recompact` fires in the four-state
+  simulation while the reset pipeline is still unknown, before reset; the
+  reset check itself passes.
 
 ## Tools
 
