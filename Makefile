@@ -34,6 +34,9 @@ early-top: top-synth $(TOP_TILE_VIEWS)
 model:
 	python3 model/tile_cycle_model.py
 
+# every level from RTL to GDS, then signoff and the project's own checks
+signoff: tile-signoff top-signoff reset-x
+
 # four-state reset simulation: no control output unknown after reset
 .PHONY: reset-x
 reset-x:
@@ -41,7 +44,7 @@ reset-x:
 
 # the function checks and the flow side by side
 ci:
-	$(MAKE) -j 3 bench-tile bench-top ci-flow reset-x
+	$(MAKE) -j 3 TILE_VIEWS_FROM=place bench-tile bench-top ci-flow reset-x
 
 ci-flow: tile-ci
 	$(MAKE) early-tile early-top

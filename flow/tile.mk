@@ -1,4 +1,4 @@
-# Tile flow: synthesis to global placement, and the tile's views for the top
+# Tile flow: synthesis to GDS, the tile's views for the top, and its signoff
 
 THREADS ?= 4
 export THREADS
@@ -25,7 +25,8 @@ define tile_run
 	exit $$(cat $(TILE_DIR)/logs/$(1).status)
 endef
 
-.PHONY: tile-always tile-synth tile-floorplan tile-pdn tile-place tile-abstract tile-ci tile-clean
+.PHONY: tile-always tile-synth tile-floorplan tile-pdn tile-place tile-abstract tile-ci tile-clean \
+  tile-scan tile-cts tile-groute tile-route tile-final tile-gds tile-views tile-scan-sim tile-checks tile-signoff
 
 # Synthesis
 $(TILE_DIR)/1_synth.sha: $(TILE_RTL) flow/synth.tcl flow/lib.tcl $(TILE_SDC) tile-always
@@ -55,16 +56,91 @@ $(TILE_DIR)/4_place.odb: $(TILE_DIR)/4_place.sha
 	$(call tile_run,4_place,$(TILE_OPENROAD) flow/tile/place.tcl)
 tile-place: $(TILE_DIR)/4_place.odb
 
-# Abstract LEF and one Liberty view a corner, each corner in its own run
-$(TILE_DIR)/5_abstract.sha: $(TILE_DIR)/4_place.odb flow/tile/abstract.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
+# Scan flops and 16 chains, stitched by location
+$(TILE_DIR)/5_scan.sha: $(TILE_DIR)/4_place.odb flow/tile/scan.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
 	$(tile_checksum)
-$(TILE_DIR)/csl_tile_ss.lib $(TILE_DIR)/csl_tile.lef &: $(TILE_DIR)/5_abstract.sha
-	$(call tile_run,5_abstract_slow,CORNER=slow $(TILE_OPENROAD) flow/tile/abstract.tcl)
-$(TILE_DIR)/csl_tile_tt.lib: $(TILE_DIR)/5_abstract.sha
-	$(call tile_run,5_abstract_typical,CORNER=typical $(TILE_OPENROAD) flow/tile/abstract.tcl)
-$(TILE_DIR)/csl_tile_ff.lib: $(TILE_DIR)/5_abstract.sha
-	$(call tile_run,5_abstract_fast,CORNER=fast $(TILE_OPENROAD) flow/tile/abstract.tcl)
-tile-abstract: $(TILE_DIR)/csl_tile.lef $(TILE_DIR)/csl_tile_ss.lib $(TILE_DIR)/csl_tile_tt.lib $(TILE_DIR)/csl_tile_ff.lib
+$(TILE_DIR)/5_scan.odb $(TILE_DIR)/5_scan.v &: $(TILE_DIR)/5_scan.sha
+	$(call tile_run,5_scan,$(TILE_OPENROAD) flow/tile/scan.tcl)
+tile-scan: $(TILE_DIR)/5_scan.odb
+
+# Clock tree, then timing repair at both corners
+$(TILE_DIR)/6_cts.sha: $(TILE_DIR)/5_scan.odb flow/tile/cts.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
+	$(tile_checksum)
+$(TILE_DIR)/6_cts.odb: $(TILE_DIR)/6_cts.sha
+	$(call tile_run,6_cts,$(TILE_OPENROAD) flow/tile/cts.tcl)
+tile-cts: $(TILE_DIR)/6_cts.odb
+
+# Global route, which stops on any overflow, and its congestion picture
+$(TILE_DIR)/7_groute.sha: $(TILE_DIR)/6_cts.odb flow/tile/groute.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
+	$(tile_checksum)
+$(TILE_DIR)/7_groute.odb: $(TILE_DIR)/7_groute.sha
+	$(call tile_run,7_groute,$(TILE_OPENROAD) flow/tile/groute.tcl)
+$(TILE_DIR)/reports/groute_congestion.png: $(TILE_DIR)/7_groute.odb flow/tile/congestion.tcl
+	$(call tile_run,7_congestion,QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/tile/congestion.tcl)
+tile-groute: $(TILE_DIR)/7_groute.odb $(TILE_DIR)/reports/groute_congestion.png
+
+# Detailed route
+$(TILE_DIR)/8_route.sha: $(TILE_DIR)/7_groute.odb flow/tile/route.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
+	$(tile_checksum)
+$(TILE_DIR)/8_route.odb: $(TILE_DIR)/8_route.sha
+	$(call tile_run,8_route,$(TILE_OPENROAD) flow/tile/route.tcl)
+tile-route: tile-groute $(TILE_DIR)/8_route.odb
+
+# Fill, the final database, DEF, netlist and parasitics
+$(TILE_DIR)/final.sha: $(TILE_DIR)/8_route.odb flow/tile/finish.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
+	$(tile_checksum)
+$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/final.sha
+	$(call tile_run,9_final,$(TILE_OPENROAD) flow/tile/finish.tcl)
+tile-final: $(TILE_DIR)/final.odb
+
+# GDS streamed from the DEF with the kit's cell layouts
+TILE_KIT = $(FLOW_HOME)/platforms/asap7
+TILE_GDS_LEF = $(TILE_KIT)/lef/asap7_tech_1x_201209.lef $(TILE_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(TILE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+TILE_GDS_CELLS = $(TILE_KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(TILE_KIT)/gds/asap7sc7p5t_28_L_220121a.gds
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def flow/tile/gds.py
+	$(call tile_run,10_gds,$(PYTHON_EXE) flow/tile/gds.py --top csl_tile \
+	  --lef $(TILE_GDS_LEF) --cells $(TILE_GDS_CELLS) $(TILE_DIR)/final.def $@)
+tile-gds: $(TILE_DIR)/final.gds
+
+# Views for the top: abstract LEF and one Liberty view a corner, each
+# corner in its own run, from the routed tile. The landing checks (make ci)
+# must not wait for routing, so they take the views from the placed tile.
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+TILE_VIEWS_FROM ?= place
+endif
+TILE_VIEWS_FROM ?= final
+ifeq ($(TILE_VIEWS_FROM),place)
+TILE_VIEW_INPUTS = $(TILE_DIR)/4_place.odb
+else
+TILE_VIEW_INPUTS = $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef
+endif
+TILE_VIEW_RUN = VIEW_SOURCE=$(TILE_VIEWS_FROM) $(TILE_OPENROAD) flow/tile/abstract.tcl
+$(TILE_DIR)/views.sha: $(TILE_VIEW_INPUTS) flow/tile/abstract.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
+	$(tile_checksum)
+$(TILE_DIR)/csl_tile_ss.lib $(TILE_DIR)/csl_tile.lef &: $(TILE_DIR)/views.sha
+	$(call tile_run,11_views_slow,CORNER=slow $(TILE_VIEW_RUN))
+$(TILE_DIR)/csl_tile_tt.lib: $(TILE_DIR)/views.sha
+	$(call tile_run,11_views_typical,CORNER=typical $(TILE_VIEW_RUN))
+$(TILE_DIR)/csl_tile_ff.lib: $(TILE_DIR)/views.sha
+	$(call tile_run,11_views_fast,CORNER=fast $(TILE_VIEW_RUN))
+tile-views: $(TILE_DIR)/csl_tile.lef $(TILE_DIR)/csl_tile_ss.lib $(TILE_DIR)/csl_tile_tt.lib $(TILE_DIR)/csl_tile_ff.lib
+tile-abstract: tile-views
+
+# The project's own checks: a shift through every chain of the scanned and
+# the final netlist, and the share of SLVT cells
+tile-scan-sim: $(TILE_DIR)/5_scan.v $(TILE_DIR)/final.v scripts/scan_shift_sim.py
+	$(call tile_run,scan_shift_scan,python3 scripts/scan_shift_sim.py --work $(TILE_DIR)/scan_sim/scan $(TILE_DIR)/5_scan.v)
+	$(call tile_run,scan_shift_final,python3 scripts/scan_shift_sim.py --work $(TILE_DIR)/scan_sim/final $(TILE_DIR)/final.v)
+tile-checks: tile-scan-sim $(TILE_DIR)/final.odb scripts/check_vt_tile.tcl
+	$(call tile_run,check_vt,$(TILE_OPENROAD) scripts/check_vt_tile.tcl)
+
+# Signoff of the routed tile, then the project's own checks
+tile-signoff: tile-gds tile-views
+	@status=0; \
+	signoff run signoff/csl_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/tile-full || status=1; \
+	$(MAKE) tile-checks || status=1; \
+	exit $$status
 
 # Continuous integration: through placement, then the floorplan targets
 tile-ci: tile-place

@@ -1,4 +1,4 @@
-# Top flow: synthesis to global placement of csl_top
+# Top flow: synthesis to GDS of csl_top, and its signoff
 
 THREADS ?= 4
 export THREADS
@@ -32,7 +32,8 @@ define top_run
 	@exit $$(cat $(TOP_DIR)/logs/$(1).status)
 endef
 
-.PHONY: top-always top-synth top-floorplan top-pdn top-place top-ci top-clean
+.PHONY: top-always top-synth top-floorplan top-pdn top-place top-ci top-clean \
+  top-scan top-cts top-groute top-route top-final top-gds top-macro-views top-bumps top-flat top-signoff
 
 # Synthesis, the tile and the macros as black boxes
 TOP_MACRO_LIBERTY = $(TOP_KIT_LIBERTY)/fakeram7_64x256.lib $(TOP_KIT_LIBERTY)/fakeram_32x46.lib $(TILE_LIB_SLOW)
@@ -66,6 +67,90 @@ top-place: $(TOP_DIR)/4_place.odb
 # Continuous integration: through placement, then the floorplan targets
 top-ci: top-place
 	$(call top_run,check_floorplan,$(TOP_OPENROAD) scripts/check_floorplan_top.tcl)
+
+# Scan flops and eight chains, stitched by location
+TOP_STAGE := $(TOP_LOAD) flow/top/stage.tcl
+$(TOP_DIR)/5_scan.sha: $(TOP_DIR)/4_place.odb flow/top/scan.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_TILE_VIEWS) top-always
+	$(top_checksum)
+$(TOP_DIR)/5_scan.odb $(TOP_DIR)/5_scan.v &: $(TOP_DIR)/5_scan.sha
+	$(call top_run,5_scan,$(TOP_OPENROAD) flow/top/scan.tcl)
+top-scan: $(TOP_DIR)/5_scan.odb
+
+# Clock tree balanced to the tiles' insertion delay, then timing repair at both corners
+$(TOP_DIR)/6_cts.sha: $(TOP_DIR)/5_scan.odb flow/top/cts.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_TILE_VIEWS) top-always
+	$(top_checksum)
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_cts.sha
+	$(call top_run,6_cts,$(TOP_OPENROAD) flow/top/cts.tcl)
+top-cts: $(TOP_DIR)/6_cts.odb
+
+# Global route, which stops on any overflow, and the congestion picture over the bank groups
+$(TOP_DIR)/7_groute.sha: $(TOP_DIR)/6_cts.odb flow/top/groute.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_TILE_VIEWS) top-always
+	$(top_checksum)
+$(TOP_DIR)/7_groute.odb: $(TOP_DIR)/7_groute.sha
+	$(call top_run,7_groute,$(TOP_OPENROAD) flow/top/groute.tcl)
+$(TOP_DIR)/reports/groute_congestion.png: $(TOP_DIR)/7_groute.odb flow/top/congestion.tcl
+	$(call top_run,7_congestion,QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/top/congestion.tcl)
+top-groute: $(TOP_DIR)/7_groute.odb $(TOP_DIR)/reports/groute_congestion.png
+
+# Detailed route
+$(TOP_DIR)/8_route.sha: $(TOP_DIR)/7_groute.odb flow/top/route.tcl $(TOP_STAGE) top-always
+	$(top_checksum)
+$(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.sha
+	$(call top_run,8_route,$(TOP_OPENROAD) flow/top/route.tcl)
+top-route: top-groute $(TOP_DIR)/8_route.odb
+
+# Fill, the final database, DEF, netlist and parasitics
+$(TOP_DIR)/final.sha: $(TOP_DIR)/8_route.odb flow/top/finish.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_TILE_VIEWS) top-always
+	$(top_checksum)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.sha
+	$(call top_run,9_final,$(TOP_OPENROAD) flow/top/finish.tcl)
+top-final: $(TOP_DIR)/final.odb
+
+# GDS streamed from the DEF with the kit's cells and the tile's own GDS. The
+# macros ship no layout and stay empty cells, which signoff takes as black boxes.
+TILE_GDS ?= build/csl_tile/final.gds
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_GDS_LEF = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_KIT)/lef/fakeram7_64x256.lef $(TOP_KIT)/lef/fakeram_32x46.lef \
+  $(TILE_LEF)
+TOP_GDS_CELLS = $(TOP_KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/top/gds.py $(TILE_GDS) $(TILE_LEF)
+	$(call top_run,10_gds,$(PYTHON_EXE) flow/top/gds.py --top csl_top --lef $(TOP_GDS_LEF) \
+	  --cells $(TOP_GDS_CELLS) --block csl_tile $(TILE_GDS) \
+	  --black-box fakeram7_64x256 --black-box fakeram_32x46 $(TOP_DIR)/final.def $@)
+top-gds: $(TOP_DIR)/final.gds
+
+# Macro views for the power analysis, without the power that the limits already give
+MACRO_VIEWS := build/macro_views
+TOP_MACRO_VIEWS := $(MACRO_VIEWS)/fakeram7_64x256.lib $(MACRO_VIEWS)/fakeram_32x46.lib
+$(TOP_MACRO_VIEWS) &: scripts/strip_macro_power.py
+	python3 scripts/strip_macro_power.py --out $(MACRO_VIEWS) \
+	  $(TOP_KIT_LIBERTY)/fakeram7_64x256.lib $(TOP_KIT_LIBERTY)/fakeram_32x46.lib
+top-macro-views: $(TOP_MACRO_VIEWS)
+
+# Supply bumps as signoff's power sources, from the final grid
+signoff/csl_top.bumps.toml: $(TOP_DIR)/final.odb scripts/bump_sources.tcl
+	$(call top_run,bumps,$(TOP_OPENROAD) scripts/bump_sources.tcl)
+top-bumps: signoff/csl_top.bumps.toml
+
+# Flat timing of the whole die with both levels' netlists and parasitics, each corner in its own run
+TILE_NETLIST ?= build/csl_tile/final.v
+TILE_SPEF ?= build/csl_tile/final.spef
+top-flat: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TILE_NETLIST) $(TILE_SPEF) scripts/flat_timing.tcl
+	@status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner TILE_DIR=$(dir $(TILE_NETLIST)) sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	    2>&1 | tee $(TOP_DIR)/logs/flat_$$corner.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# Signoff of the routed top, then the project's own flat timing
+top-signoff: top-gds top-macro-views top-bumps
+	@status=0; \
+	signoff run signoff/csl_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/top-full || status=1; \
+	$(MAKE) top-flat || status=1; \
+	exit $$status
 
 top-clean:
 	rm -rf $(TOP_DIR)

@@ -14,6 +14,8 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold   Overflow   
 3    top         1c4791a   placement   -235.2     -17.8       --     --         --    56,050      top_placement
 4    tile        e1a8b91   placement   +50.7      0           --     --         --    64,125      first_placement
 5    top         9e61863   placement   -84.8      -0.25       --     --         --    55,854      top_placement
+6    tile        e1a8b91   clock tree  -197.8     -53.5       -26.2  --         --    70,626      tile_backend
+7    tile        e1a8b91   groute      -161.8     -321.8      -59.1  0          --    74,383      tile_backend
 ===  ==========  ========  ==========  =========  ==========  =====  =========  ====  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

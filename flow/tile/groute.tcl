@@ -1,0 +1,81 @@
+# Tile global route
+source flow/load.tcl
+set out build/csl_tile
+file mkdir $out/reports
+
+# Read both corners and the constraints of the built tree
+suppress_message STA 1212
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach file [liberty_files $corner] {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $out/6_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/csl_tile_func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+puts "groute: reading $out/6_cts.odb, [llength [$block getInsts]] cells"
+
+# Route on M2 to M6 only. M7 and above belong to the top, which reaches
+# the tile's supply pins on M6 from M7.
+set_routing_layers -signal M2-M6 -clock M2-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# Route, and stop here if any edge overflows
+proc route_overflow {arguments} {
+  utl::teeStringBegin
+  global_route {*}$arguments
+  set messages [utl::teeStringEnd]
+  if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
+    puts $messages
+    error "groute: no overflow total in the router's report"
+  }
+  return $overflow
+}
+set overflow [route_overflow [list -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $out/reports/groute_congestion.rpt]]
+puts "groute: overflow $overflow after the first route"
+if {$overflow > 0} {
+  write_db $out/7_groute_congested.odb
+  error "groute: $overflow edges overflow; see $out/reports/groute_congestion.rpt"
+}
+
+# Repair with the routes' parasitics. The constraints are read again so
+# that the port budgets count from the routed tree's mean arrival.
+estimate_parasitics -global_routing
+read_constraints constraints/csl_tile_func.sdc
+estimate_parasitics -global_routing
+repair_design
+set repair_tns [expr {[info exists ::env(REPAIR_TNS)] ? $::env(REPAIR_TNS) : 100}]
+repair_timing -setup -repair_tns $repair_tns -verbose
+unset_dont_use [get_lib_cells HB*xp67$cell_suffix]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
+detailed_placement
+connect_supply
+check_placement -verbose
+
+# Route again after the repair; it must still have no overflow
+set overflow [route_overflow [list -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $out/reports/groute_congestion.rpt]]
+puts "groute: overflow $overflow after the repair"
+if {$overflow > 0} {
+  write_db $out/7_groute_congested.odb
+  error "groute: $overflow edges overflow after the repair; see $out/reports/groute_congestion.rpt"
+}
+
+estimate_parasitics -global_routing
+write_guides $out/7_groute.guide
+write_db $out/7_groute.odb
+
+# Report
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  -digits 1 > $out/reports/groute_paths.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 >> $out/reports/groute_paths.txt
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts [format "groute: done, %d cells, overflow %d, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [llength [$block getInsts]] $overflow [expr {min(0.0, $setup)}] $tns [expr {min(0.0, $hold)}]]

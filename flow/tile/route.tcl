@@ -1,0 +1,25 @@
+# Tile detailed route
+source flow/load.tcl
+set out build/csl_tile
+file mkdir $out/reports
+read_corner slow
+read_db $out/7_groute.odb
+set ::clock_tree_built 1
+read_constraints constraints/csl_tile_func.sdc
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+puts "route: reading $out/7_groute.odb, [llength [$block getNets]] nets"
+
+# Route on the global route's guides, M2 to M6
+set_routing_layers -signal M2-M6 -clock M2-M6
+detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+
+# Antenna rules, where the kit has them. ASAP7 has none and no diode cell,
+# so a violation here stops the flow for a look rather than a repair.
+set antenna_nets [check_antennas -report_file $out/reports/route_antennas.txt]
+if {$antenna_nets > 0} {
+  error "route: $antenna_nets nets break antenna rules"
+}
+write_db $out/8_route.odb
+puts "route: done, $violations violations, $antenna_nets antenna violations"

@@ -1,0 +1,62 @@
+# Greenfinch-CSL top fill and final database
+source flow/top/stage.tcl
+read_both_corners
+read_db $out/8_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/csl_top_func.sdc
+set_parasitics
+set block [ord::get_db_block]
+puts "finish: reading $out/8_route.odb"
+
+# Fill every free site of every row; the taps stay where they are
+set fillers {}
+foreach name {FILLER FILLERxp5} {
+  lappend fillers ${name}$cell_suffix
+}
+filler_placement $fillers
+check_placement -verbose
+
+# Connect the fill's supply pins
+connect_supply
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Save the database, the DEF and the netlist before extraction, which
+# drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+# Extract parasitics for flat timing and the hand-off; one rule set serves
+# both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/final.spef
+}
+
+# Timing with extracted parasitics, setup at the slow corner and hold at both
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -group_path_count 20 -digits 1 > $out/reports/final_paths.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 >> $out/reports/final_paths.txt
+
+# Area and fill
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set counts {cells 0 fill 0 taps 0}
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[string match FILLER* [$master getName]]} {
+    dict incr counts fill
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    dict incr counts taps
+  } else {
+    dict incr counts cells
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+puts [format "finish: done, %d cells (%.1f um2), %d taps, %d fill, die %.1f x %.1f um, %s" \
+  [dict get $counts cells] [expr {$cell_area / $dbu / $dbu}] [dict get $counts taps] [dict get $counts fill] \
+  [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] [timing_summary]]

@@ -1,0 +1,61 @@
+# Greenfinch-CSL top global route
+source flow/top/stage.tcl
+read_both_corners
+read_db $out/6_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/csl_top_func.sdc
+set_parasitics
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+puts "groute: reading $out/6_cts.odb, [llength [$block getInsts]] instances"
+
+# Signals on M2 to M7, the clock on M4 to M7; M8 and M9 carry supply only
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route, and stop here on any overflow. The router writes its congestion
+# report only where edges overflow, a marker for each.
+proc route_overflow {report arguments} {
+  file delete $report
+  global_route -congestion_report_file $report {*}$arguments
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set markers [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return [expr {max($markers, [file size $report] > 0)}]
+}
+set overflow [route_overflow $out/reports/groute_congestion.rpt {-congestion_iterations 50 -allow_congestion}]
+puts "groute: overflow $overflow after the first route"
+if {$overflow > 0} {
+  write_db $out/7_groute_congested.odb
+  error "groute: $overflow edges overflow; see $out/reports/groute_congestion.rpt"
+}
+
+# Repair with the routes' parasitics, then route the changed nets again
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+puts "groute: before repair, [timing_summary]"
+repair_design
+set repair_tns [expr {[info exists ::env(REPAIR_TNS)] ? $::env(REPAIR_TNS) : 100}]
+repair_timing -setup -repair_tns $repair_tns -verbose
+repair_hold
+global_route -start_incremental
+detailed_placement
+set overflow [route_overflow $out/reports/groute_congestion_repair.rpt -end_incremental]
+if {$overflow > 0} {
+  error "groute: $overflow edges overflow after repair; see $out/reports/groute_congestion_repair.rpt"
+}
+connect_supply
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_guides $out/7_groute.guide
+write_db $out/7_groute.odb
+
+# Report
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  -digits 1 > $out/reports/groute_paths.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 >> $out/reports/groute_paths.txt
+puts [format "groute: done, %d instances, overflow %d, %s" [llength [$block getInsts]] $overflow [timing_summary]]

@@ -1,0 +1,19 @@
+# Greenfinch-CSL top detailed route
+source flow/top/stage.tcl
+read_db $out/7_groute.odb
+set block [ord::get_db_block]
+puts "route: reading $out/7_groute.odb, [llength [$block getNets]] nets"
+
+# Route on the global route's guides, M2 to M7
+detailed_route -output_drc $out/reports/route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set violations [detailed_route_num_drvs]
+
+# ASAP7 has no antenna rules and no diode cell, so a violation here stops
+# the flow for a look rather than a repair
+set antenna_nets [check_antennas -report_file $out/reports/route_antennas.txt]
+if {$antenna_nets > 0} {
+  error "route: $antenna_nets nets break antenna rules"
+}
+write_db $out/8_route.odb
+puts "route: done, $violations violations, $antenna_nets antenna violations"

@@ -49,9 +49,13 @@ records are in `runs/`.
 - Placed timing meets at the tile and misses at the top's own logic. The
   causes and fixes are in `runs/first_placement.rst` and
   `runs/top_placement.rst`.
-- Scan stitching, clock trees, routing, GDS, the hand-off views, power and
-  IR drop, flat timing and a whole `signoff run` have not been done in a
-  landed state.
+- The back end is scripted but not through: the tile's scan (16 chains of
+  976 and 977, shift simulation passing), clock tree and global route (no
+  overflow, setup -161.8 ps, hold -59.1 ps) ran, and its detailed route had
+  not converged when it was stopped (`runs/tile_backend.rst`). The top's
+  scan ran and its clock tree waits for the routed tile's views
+  (`runs/top_backend.rst`). No GDS, hand-off view, power, IR drop, flat
+  timing or whole `signoff run` exists yet.
 - Surviving mutants: the list macro written on every access and the list
   enable stuck at 1 (equivalent: only the word of the slot being released
   can be overwritten, and it is refilled before it is read), a wave-buffer
@@ -79,6 +83,8 @@ counts as signed off.
 |---|---|
 | `make ci` | the landing checks: testbench and mutants at both levels, the tile flow through placement with its floorplan check, and `signoff run --early` on both levels |
 | `make tile-place`, `make top-place` | one level through placement; every stage reruns only when the content of its inputs changes |
+| `make tile-route`, `make top-route` | scan, clock tree and routing (scripted; not yet converged, see `runs/tile_backend.rst`) |
+| `make signoff` | every level to GDS, then `signoff run` and the project's own checks (not yet run through) |
 | `make model` | the cycle model that sized the wave storage |
 | `make pictures` | the layout pictures in `runs/` |
 
