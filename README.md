@@ -38,6 +38,7 @@ records are in `runs/`.
 | Static IR drop | tile 0.5%, top 1.9% | not run | |
 | SLVT share | at most 28% of cells | 0% at synthesis | tile synthesis, commit 8086d7c |
 | DRC, LVS | clean | not run | |
+| Landing checks | `make ci` passes | pass in 11 min 53 s on a clean clone with an empty home | `.ci/run`, commit fbca656 |
 
 ## Open items
 
