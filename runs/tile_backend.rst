@@ -217,12 +217,59 @@ flow's setup estimate after repair fell to -2,178 ps, on a buffer net of
        setup WNS -59.9 ps, TNS -51081.1 ps, hold WNS -23.3 ps
   groute: done, 80482 cells, overflow 0, setup WNS -2178.0 ps, TNS -2117963.7 ps, hold WNS -73.8 ps
 
-The tile with this grid has not been routed or checked by signoff. Its
-global route figures are estimates that the extracted route of pass 3
-showed to be pessimistic (-518.1 ps at global route, -79.4 ps extracted),
-but the detour and the rise on M3 and M4 are the next things to read. The denser M5 straps
-and their M2 to M5 stacks take M3 and M4 tracks, which were the busiest
-layers at global route.
+The first pass of the detailed router on this database was started on 6
+threads beside the top's route and stopped at 70% of the pass, with 27,934
+violations against 23,627 at 60% and 34,227 at 80% in pass 3, when memory
+on the machine ran short (28.3 GB resident). The tile with this grid has not
+been routed further or checked by signoff.
+
+Pass 6: cell padding, and the causes of the setup misses
+--------------------------------------------------------
+
+The router's violations in pass 3 are spread evenly over the tile (100 to
+300 in every 10 x 10 um window), and 21,339 of the 52,445 are end-of-line
+keep-outs on M2 between pins of abutting cells. Every stage that legalises
+now keeps a free site on each side of every cell
+(``set_placement_padding``). The global placer already padded cells by one
+site; the legaliser did not. Pass 6 is pass 5 with that change, from
+placement on::
+
+  cts: done, 78544 cells, utilisation 59.2%, insertion 437.5 ps slow and 244.6 ps fast,
+       setup WNS -44.7 ps, TNS -28288.2 ps, hold WNS -29.4 ps
+  groute: done, 80332 cells, overflow 0, setup WNS -485.6 ps, TNS -679908.7 ps, hold WNS -104.6 ps
+
+Routing use after repair is 67.8% on M2, 67.7% on M3 and 65.2% on M4, close
+to pass 5. Whether the padding helps the detailed router has not been
+measured: the tile's route needs the machine alone, and the top's route ran
+in this time.
+
+The flow's final report of pass 3 (-79.4 ps) was wrong. Its SPEF read back
+into a fresh session gives -448.7 ps on the same path as signoff, so the
+finish stage now reports from the SPEF that it writes, and the ECO stages
+time from a written SPEF too. Signoff's 5,554 failing endpoints of pass 3
+fall into a few groups:
+
+=========================================================  =========  ==========
+Paths (pass 3, signoff, slow corner)                       Endpoints  Worst
+=========================================================  =========  ==========
+``u_recompact.owner`` to the wave buffer entries           3,483      -340.8 ps
+``id_data`` ports to ``u_footprint.footprint_data``        505        -138.9 ps
+``disp_ready`` to the dispatch skid and data registers     445        -44.6 ps
+``u_match`` to ``u_quad_former.former_data``               330        -58.1 ps
+``u_dispatch.position`` to ``u_dispatch.stage_data``       171        -439.4 ps
+clock gate enables of the wave buffer positions            166        -448.7 ps
+=========================================================  =========  ==========
+
+Each ``owner`` bit selects the data of one wave buffer for every entry flop
+of that buffer (1,112 flops in buffer 2), through four levels of buffers.
+The 139 flops of one wave buffer position are spread over the whole tile,
+so the split gate copies of a position (eight of them for buffer 5,
+position 7) stand from x = 21 um to x = 214 um, and so does their enable
+net. On the worst path one 58 fF segment of that net takes 407 ps, and the
+gate copy is clocked 198 ps before the launching flop. Both point at the
+same cause: the wave buffer flops are not placed by buffer. Placing each
+buffer's flops together, as a register file is, would shorten the ``owner``
+trees and the enable nets at once; it has not been tried.
 
 ============  ==========  ==========  ==========  =========  =============
 Pass, stage   Setup WNS   Setup TNS   Hold WNS    Overflow   Cells, util
@@ -235,13 +282,16 @@ Pass, stage   Setup WNS   Setup TNS   Hold WNS    Overflow   Cells, util
 3 cts         -50.0 ps    -42.6 ns    -29.7 ps    --         78,184, 59.1%
 3 groute      -518.1 ps   -309.5 ns   -44.5 ps    0          80,125
 3 droute 0    --          --          --          --         52,445 violations
-3 final       -79.4 ps    -28.4 ns    -2.9 ps     --         77,749
+3 final       -79.4 ps    -28.4 ns    -2.9 ps     --         77,749 (see pass 6)
 3 droute 1    --          --          --          --         14,668 violations
 3 signoff     -448.7 ps   -303.9 ns   -31.9 ps    --         77,749
 4 cts         -56.4 ps    -43.9 ns    -24.5 ps    --         76,497, 58.3%
 4 groute      -418.6 ps   -384.3 ns   -48.8 ps    0          78,643
 5 cts         -59.9 ps    -51.1 ns    -23.3 ps    --         78,509, 59.2%
 5 groute      -2178.0 ps  -2118.0 ns  -73.8 ps    0          80,482
+5 droute 0    --          --          --          --         27,934 at 70%, stopped
+6 cts         -44.7 ps    -28.3 ns    -29.4 ps    --         78,544, 59.2%
+6 groute      -485.6 ps   -679.9 ns   -104.6 ps   0          80,332
 ============  ==========  ==========  ==========  =========  =============
 
 The signoff row is signoff's own timing run on the capped route, with hold

@@ -15,6 +15,9 @@ read_db $out/5_scan.odb
 read_constraints constraints/csl_tile_func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+
+# Legalise with a free site beside every cell
+set_placement_padding -global -left 1 -right 1
 set block [ord::get_db_block]
 puts "cts: reading $out/5_scan.odb, [llength [$block getInsts]] cells"
 

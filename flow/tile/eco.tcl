@@ -16,11 +16,19 @@ set ::clock_tree_built 1
 read_constraints constraints/csl_tile_func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+
+# Legalise with a free site beside every cell
+set_placement_padding -global -left 1 -right 1
 set block [ord::get_db_block]
 puts "eco: reading $out/8_route.odb, [llength [$block getInsts]] cells"
 
-# Extract the routed wires once for each corner
+# Extract the routed wires and time from the written parasitics, which
+# read as signoff does where timing straight after extraction did not
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/reports/eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/reports/eco_before.spef
+}
 read_constraints constraints/csl_tile_func.sdc
 proc slack_line {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -104,6 +112,10 @@ write_db $out/9_eco.odb
 
 # Timing after the ECO
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/reports/eco_after.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/reports/eco_after.spef
+}
 read_constraints constraints/csl_tile_func.sdc
 report_checks -path_delay max -group_path_count 20 -digits 1 > $out/reports/eco_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 >> $out/reports/eco_paths.txt

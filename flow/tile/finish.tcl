@@ -36,7 +36,10 @@ write_verilog $out/final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
 
-# Report timing at the slow corner with extracted parasitics
+# Report timing at the slow corner from the written parasitics. Timed
+# straight after extraction in this session, the capped route of pass 3
+# read -79.4 ps; its SPEF read back gives -448.7 ps, as signoff does.
+read_spef $out/final.spef
 set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 20 -digits 1 > $out/reports/final_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 >> $out/reports/final_paths.txt

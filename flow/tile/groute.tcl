@@ -16,6 +16,9 @@ set ::clock_tree_built 1
 read_constraints constraints/csl_tile_func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+
+# Legalise with a free site beside every cell
+set_placement_padding -global -left 1 -right 1
 set block [ord::get_db_block]
 puts "groute: reading $out/6_cts.odb, [llength [$block getInsts]] cells"
 

@@ -4,6 +4,11 @@ set out build/csl_tile
 file mkdir $out/reports
 open_stage $out/3_pdn.odb slow constraints/csl_tile_func.sdc
 set_dont_use $dont_use_cells
+
+# Legalise with a free site on each side of every cell. Without it the
+# detailed router met 21,000 end-of-line keep-outs on M2 between the pins
+# of abutting cells in its first pass.
+set_placement_padding -global -left 1 -right 1
 set block [ord::get_db_block]
 puts "place: reading $out/3_pdn.odb, [llength [$block getInsts]] cells"
 

@@ -4,6 +4,9 @@ set out build/csl_tile
 file mkdir $out/reports
 open_stage $out/4_place.odb slow constraints/csl_tile_func.sdc
 set_dont_use $dont_use_cells
+
+# Legalise with a free site beside every cell
+set_placement_padding -global -left 1 -right 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
