@@ -45,13 +45,24 @@ ports = ["scan_in*", "scan_out*", "scan_tile_in*", "scan_tile_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL declares the ports with outputs tied low"
 
+# Tile chain inputs carry data only in the shift mode. In the functional
+# mode the SDC checks no setup from them, so the search takes them as
+# asynchronous inputs into the tiles.
+[[crossing]]
+scheme = "other"
+from = ["scan_tile_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "with scan_en at 0 each tile chain input reaches only the scan input of its first flop, which takes its functional input; the tile's own crossing search, which sees those flops, finds no crossing there"
+
 # Byte address bits below the word are not decoded
 [[allow]]
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are 32-bit words; byte offsets within a word are ignored as the interface specification states"
 
+# AXI4-Lite responses are OKAY or SLVERR only
 [[allow]]
-what = "unread_input"
-names = ["l2_0_list[43]", "l2_0_list[44]", "l2_0_list[45]", "l2_1_list[43]", "l2_1_list[44]", "l2_1_list[45]"]
-reason = "reserved bits of the material list entry"
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "bit 0 of every response is 0, since the block answers OKAY (0) or SLVERR (2) only, as the interface specification states"
