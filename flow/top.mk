@@ -36,7 +36,7 @@ define top_run
 endef
 
 .PHONY: top-always top-synth top-floorplan top-pdn top-place top-ci top-clean \
-  top-scan top-cts top-groute top-route top-final top-gds top-macro-views top-bumps flat top-port-skew top-vt top-checks top-signoff
+  top-scan top-cts top-groute top-route top-eco top-final top-gds top-macro-views top-bumps flat top-port-skew top-vt top-checks top-signoff
 
 # Synthesis, the tile and the macros as black boxes
 TOP_MACRO_LIBERTY = $(TOP_KIT_LIBERTY)/fakeram7_64x256.lib $(TOP_KIT_LIBERTY)/fakeram_32x46.lib $(TILE_LIB_SLOW)
@@ -108,11 +108,23 @@ $(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.sha
 	$(call top_run,8_route,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_OPENROAD) flow/top/route.tcl)
 top-route: top-groute $(TOP_DIR)/8_route.odb
 
+# Timing ECO on the routed top: repair on the extracted wires, then route
+# the changed nets and what the route stage left, capped as that stage is.
+# It is not yet in the chain to the final database, which the first signoff
+# run of the top read straight from the route.
+$(TOP_DIR)/9_eco.sha: $(TOP_DIR)/8_route.odb flow/top/eco.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_TILE_VIEWS) top-always
+	@mkdir -p $(TOP_DIR)/logs
+	@{ sha256sum $(filter-out top-always,$^); echo "ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/9_eco.sha
+	$(call top_run,9_eco,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_OPENROAD) flow/top/eco.tcl)
+top-eco: $(TOP_DIR)/9_eco.odb
+
 # Fill, the final database, DEF, netlist and parasitics
 $(TOP_DIR)/final.sha: $(TOP_DIR)/8_route.odb flow/top/finish.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_TILE_VIEWS) top-always
 	$(top_checksum)
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.sha
-	$(call top_run,9_final,$(TOP_OPENROAD) flow/top/finish.tcl)
+	$(call top_run,10_final,$(TOP_OPENROAD) flow/top/finish.tcl)
 top-final: $(TOP_DIR)/final.odb
 
 # GDS streamed from the DEF with the kit's cells and the tile's own GDS. The
@@ -123,10 +135,10 @@ TOP_GDS_LEF = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_KIT)/lef/asap7sc7p5t
   $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_KIT)/lef/fakeram7_64x256.lef $(TOP_KIT)/lef/fakeram_32x46.lef \
   $(TILE_LEF)
 TOP_GDS_CELLS = $(TOP_KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds
-$(TOP_DIR)/10_gds.sha: $(TOP_DIR)/final.def flow/top/gds.py $(TILE_GDS) $(TOP_GDS_LEF) $(TOP_GDS_CELLS) top-always
+$(TOP_DIR)/11_gds.sha: $(TOP_DIR)/final.def flow/top/gds.py $(TILE_GDS) $(TOP_GDS_LEF) $(TOP_GDS_CELLS) top-always
 	$(top_checksum)
-$(TOP_DIR)/final.gds: $(TOP_DIR)/10_gds.sha
-	$(call top_run,10_gds,$(PYTHON_EXE) flow/top/gds.py --top csl_top --lef $(TOP_GDS_LEF) \
+$(TOP_DIR)/final.gds: $(TOP_DIR)/11_gds.sha
+	$(call top_run,11_gds,$(PYTHON_EXE) flow/top/gds.py --top csl_top --lef $(TOP_GDS_LEF) \
 	  --cells $(TOP_GDS_CELLS) --block csl_tile $(TILE_GDS) \
 	  --black-box fakeram7_64x256 --black-box fakeram_32x46 $(TOP_DIR)/final.def $@)
 top-gds: $(TOP_DIR)/final.gds

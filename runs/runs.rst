@@ -7,37 +7,41 @@ tree exists. Overflow is the global placer's final overflow until global
 routing exists. A dash means not measured at that stage. Runs 20 and 27 are signoff's own
 runs on the tile routed for one router pass, with hold at the fast corner;
 run 27 is the whole run, whose DRC figure is the deck's count in the GDS.
+Run 28 was stopped at 70% of the router's first pass.
 
-===  ==========  ========  ==========  =========  ==========  =====  =========  ======  ==========  ==================
-No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold   Overflow   DRC     Cells       Record
-===  ==========  ========  ==========  =========  ==========  =====  =========  ======  ==========  ==================
-1    tile        2136638   placement   -388.9     -2994.3     --     --         --      62,919      first_placement
-2    tile        8086d7c   placement   -179.3     -129.6      --     0.099      --      69,740      first_placement
-3    top         1c4791a   placement   -235.2     -17.8       --     --         --      56,050      top_placement
-4    tile        e1a8b91   placement   +50.7      0           --     --         --      64,125      first_placement
-5    top         9e61863   placement   -84.8      -0.25       --     --         --      55,854      top_placement
-6    tile        e1a8b91   clock tree  -197.8     -53.5       -26.2  --         --      70,626      tile_backend
-7    tile        e1a8b91   groute      -161.8     -321.8      -59.1  0          --      74,383      tile_backend
-8    tile        fbca656   droute 0    --         --          --     --         72516   74,561      tile_backend
-9    tile        aa3bc3d   groute      -51.5      -13.9       -51.5  0          --      77,574      tile_backend
-10   tile        aa3bc3d   groute      -176.6     -32.8       -56.2  0          --      78,479      tile_backend
-11   tile        aa3bc3d   droute 0    --         --          --     --         51992   78,479      tile_backend
-12   tile        58d2ad1   cts         -50.0      -42.6       -29.7  --         --      78,184      tile_backend
-13   tile        58d2ad1   groute      -518.1     -309.5      -44.5  0          --      80,125      tile_backend
-14   top         58d2ad1   clock tree  -110.6     -25.7       0.0    --         --      61,959      top_backend
-15   top         58d2ad1   groute      -177.4     -46.5       -27.0  205        --      --          top_backend
-16   top         261ffd2   clock tree  -839.5     -86.5       0.0    --         --      63,464      top_backend
-17   top         261ffd2   groute      --         --          --     269        --      63,464      top_backend
-18   tile        58d2ad1   droute 0    --         --          --     --         52445   80,125      tile_backend
-19   tile        58d2ad1   droute 1    --         --          --     --         14668   80,125      tile_backend
-20   tile        58d2ad1   signoff     -448.7     -303.9      -31.9  --         52445   77,749      tile_backend
-21   tile        ce0100a   cts         -56.4      -43.9       -24.5  --         --      76,497      tile_backend
-22   tile        ce0100a   groute      -418.6     -384.3      -48.8  0          --      78,643      tile_backend
-23   tile        56f52a0   cts         -59.9      -51.1       -23.3  --         --      78,509      tile_backend
-24   tile        56f52a0   groute      -2178.0    -2118.0     -73.8  0          --      80,482      tile_backend
-25   top         74330d4   clock tree  -213.7     -58.5       0.0    --         --      63,200      top_backend
-26   top         74330d4   groute      --         --          --     67         --      63,200      top_backend
-27   tile        635ce36   signoff     -448.7     -303.9      -31.9  --         341     77,749      tile_backend
-===  ==========  ========  ==========  =========  ==========  =====  =========  ======  ==========  ==================
+===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
+No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
+===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
+1    tile        2136638   placement   -388.9     -2994.3     --      --         --      62,919      first_placement
+2    tile        8086d7c   placement   -179.3     -129.6      --      0.099      --      69,740      first_placement
+3    top         1c4791a   placement   -235.2     -17.8       --      --         --      56,050      top_placement
+4    tile        e1a8b91   placement   +50.7      0           --      --         --      64,125      first_placement
+5    top         9e61863   placement   -84.8      -0.25       --      --         --      55,854      top_placement
+6    tile        e1a8b91   clock tree  -197.8     -53.5       -26.2   --         --      70,626      tile_backend
+7    tile        e1a8b91   groute      -161.8     -321.8      -59.1   0          --      74,383      tile_backend
+8    tile        fbca656   droute 0    --         --          --      --         72516   74,561      tile_backend
+9    tile        aa3bc3d   groute      -51.5      -13.9       -51.5   0          --      77,574      tile_backend
+10   tile        aa3bc3d   groute      -176.6     -32.8       -56.2   0          --      78,479      tile_backend
+11   tile        aa3bc3d   droute 0    --         --          --      --         51992   78,479      tile_backend
+12   tile        58d2ad1   cts         -50.0      -42.6       -29.7   --         --      78,184      tile_backend
+13   tile        58d2ad1   groute      -518.1     -309.5      -44.5   0          --      80,125      tile_backend
+14   top         58d2ad1   clock tree  -110.6     -25.7       0.0     --         --      61,959      top_backend
+15   top         58d2ad1   groute      -177.4     -46.5       -27.0   205        --      --          top_backend
+16   top         261ffd2   clock tree  -839.5     -86.5       0.0     --         --      63,464      top_backend
+17   top         261ffd2   groute      --         --          --      269        --      63,464      top_backend
+18   tile        58d2ad1   droute 0    --         --          --      --         52445   80,125      tile_backend
+19   tile        58d2ad1   droute 1    --         --          --      --         14668   80,125      tile_backend
+20   tile        58d2ad1   signoff     -448.7     -303.9      -31.9   --         52445   77,749      tile_backend
+21   tile        ce0100a   cts         -56.4      -43.9       -24.5   --         --      76,497      tile_backend
+22   tile        ce0100a   groute      -418.6     -384.3      -48.8   0          --      78,643      tile_backend
+23   tile        56f52a0   cts         -59.9      -51.1       -23.3   --         --      78,509      tile_backend
+24   tile        56f52a0   groute      -2178.0    -2118.0     -73.8   0          --      80,482      tile_backend
+25   top         74330d4   clock tree  -213.7     -58.5       0.0     --         --      63,200      top_backend
+26   top         74330d4   groute      --         --          --      67         --      63,200      top_backend
+27   tile        635ce36   signoff     -448.7     -303.9      -31.9   --         341     77,749      tile_backend
+28   tile        56f52a0   droute 0    --         --          --      --         27934   80,482      tile_backend
+29   tile        03f559d   cts         -44.7      -28.3       -29.4   --         --      78,544      tile_backend
+30   tile        03f559d   groute      -485.6     -679.9      -104.6  0          --      80,332      tile_backend
+===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

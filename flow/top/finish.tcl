@@ -25,6 +25,18 @@ connect_supply
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Rename the clock tree's group buffers, which carry the name of the net
+# that they drive. Verilog readers refuse a cell and a wire of one name.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_buffer
+    incr renamed
+  }
+}
+puts "finish: $renamed cells renamed apart from their nets"
+
 # Save the database, the DEF and the netlist before extraction, which
 # drops the router's patches
 write_db $out/final.odb
