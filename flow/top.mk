@@ -36,7 +36,7 @@ define top_run
 endef
 
 .PHONY: top-always top-synth top-floorplan top-pdn top-place top-ci top-clean \
-  top-scan top-cts top-groute top-route top-eco top-final top-gds top-macro-views top-bumps flat top-port-skew top-vt top-checks top-signoff
+  top-scan top-cts top-groute top-route top-eco top-final top-gds top-macro-views top-bumps flat top-port-skew top-vt top-scan-sim top-checks top-signoff
 
 # Synthesis, the tile and the macros as black boxes
 TOP_MACRO_LIBERTY = $(TOP_KIT_LIBERTY)/fakeram7_64x256.lib $(TOP_KIT_LIBERTY)/fakeram_32x46.lib $(TILE_LIB_SLOW)
@@ -196,8 +196,17 @@ top-port-skew: $(FLAT_INPUTS) scripts/port_skew.tcl
 	$(call top_flat_corners,port_skew,scripts/port_skew.tcl)
 top-vt: $(TOP_DIR)/final.odb $(TILE_ODB) scripts/check_vt.tcl
 	$(call top_run,check_vt,LEVEL=csl_top ODB=$(TOP_DIR)/final.odb TILE_ODB=$(TILE_ODB) $(TOP_OPENROAD) scripts/check_vt.tcl)
+
+# A shift through every top and tile chain of the scanned and the final
+# netlist, with the tile's final netlist inside
+top-scan-sim: $(TOP_DIR)/5_scan.v $(TOP_DIR)/final.v $(TILE_NETLIST) scripts/scan_shift_sim.py
+	$(call top_run,scan_shift_scan,python3 scripts/scan_shift_sim.py --top csl_top --tile $(TILE_NETLIST) \
+	  --work $(TOP_DIR)/scan_sim/scan $(TOP_DIR)/5_scan.v)
+	$(call top_run,scan_shift_final,python3 scripts/scan_shift_sim.py --top csl_top --tile $(TILE_NETLIST) \
+	  --work $(TOP_DIR)/scan_sim/final $(TOP_DIR)/final.v)
 top-checks:
 	@status=0; \
+	$(MAKE) top-scan-sim || status=1; \
 	$(MAKE) top-port-skew || status=1; \
 	$(MAKE) top-vt || status=1; \
 	exit $$status

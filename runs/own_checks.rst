@@ -35,6 +35,10 @@ Bank pair assertion                a forced read and write of one pair in one   
                                    its SLVT twin                                   exit 1
 ``check_vt.tcl``                   the top without the tile database beside it     ``check_vt: FAIL no database
                                                                                    build/csl_tile/final.odb``, exit 1
+``scan_shift_sim.py``, top         one top chain link moved to a flop of another   ``FAIL u_tile_3 scan_in[5] comes from
+                                   chain, and bit 5 of ``u_tile_3.scan_in`` moved  scan_tile_in[54]``, ``FAIL csl_top chain 2``,
+                                   to the next port's buffer                       ``FAIL u_tile_3 chain 5``, ``134 passed,
+                                                                                   3 failed``, exit 1
 =================================  ==============================================  ===============================================
 
 Back-end checks
@@ -97,3 +101,22 @@ away, on the placed tile of pass 3 (run record *Tile back end*)::
 With the row in place the same line reads
 ``check: MISS utilisation: ... (listed in signoff/pending)`` and the check
 passes, as in the landing checks.
+
+Scan shift through the whole die
+--------------------------------
+
+The scan shift simulation now also runs on the top with the tile's netlist
+under each of the eight copies (``make top-scan-sim``). It keeps only the
+cells that reach a scan output (28,445 of 412,921 tile cells and 4,399 of
+58,202 top cells), drops the timing sections of the kit's flop models and
+gives each flop output 10 ps, since with zero delay a flop behind a longer
+clock branch captured the data of the same edge. On the top of pass 4 (run
+record *Top back end*) with the tile of pass 3::
+
+  scan_shift_sim: simulated 1427 cycles in 1039 s
+  136 passed, 0 failed                     (final.v; 5_scan.v the same)
+
+The top chains hold 461, 461 and six times 460 flops (3,682), and each
+tile's 16 chains 1,171 or 1,170 (18,724). The run takes 18 minutes and
+4.8 GB. On the damaged copy in the table above it names both broken
+chains and the misrouted tile port.

@@ -202,3 +202,66 @@ router with a warning and skips the repair, so that the top can be routed
 and its faults measured before they are cleared. Not run in this pass:
 detailed routing, fill and the final database, the GDS, the bumps from the
 final grid, signoff, flat timing and the port skew script.
+
+Pass 4: routed, filled, streamed and signed off once
+-----------------------------------------------------
+
+The top was taken from synthesis to GDS with ``make top-gds`` (RTL and
+flow of commit 8bb371f, 6 threads) on the views of the routed tile of
+pass 3 (run record *Tile back end*), whose capped route is the only routed
+tile. Synthesis, floorplan, grid, placement and scan took 5 minutes, the
+clock tree 10, global routing 31 and detailed routing 84::
+
+  cts: done, 63853 instances, clk 781.1/502.7 ps, tiles +13.4/+2.7 ps from it (slow/fast),
+       setup WNS -217.2 ps, TNS -68786.7 ps, hold WNS 0.0 ps
+  groute: overflow 40 after the first route
+  groute: WARNING 40 edges overflow by one track or more, repair skipped
+  groute: done, 63853 instances, overflow 40, setup WNS -596.3 ps, TNS -600028.3 ps, hold WNS -163.4 ps
+  [INFO DRT-0199]   Number of violations = 21696.     (pass 0)
+  [INFO DRT-0199]   Number of violations = 421.       (pass 3)
+  [INFO DRT-0199]   Number of violations = 17.        (pass 10)
+
+The overflow (68 tracks in 40 gcells: M4 28, M5 14, M6 10, M7 10, M3 5,
+M2 1) lies in the bank columns at the south end of the spine (x = 308 to
+320 um and 396 to 407 um, y = 20 to 68 um). The detailed router routed
+through it. Of the 17 violations left after the router's tenth pass, 16 are M4
+spacing at the ``read_data[0]`` pin of a bank macro, the pin at the
+macro's corner, and one is an M6 short at a pin of ``u_tile_2``.
+
+Because the global route overflowed, no repair ran after it, and the
+routed top keeps the drivers that placement chose for wires that routing
+made long. Flat timing of the whole die (``make flat``, both netlists with
+their parasitics) shows it::
+
+  flat: slow corner: setup WNS -1012.5 ps, TNS -3042289.6 ps, hold WNS -159.9 ps;
+        into the tiles setup -1012.5 ps, hold -22.3 ps; out of the tiles setup -489.8 ps, hold -93.2 ps
+  flat: fast corner: setup WNS -401.7 ps, TNS -4419.1 ps, hold WNS -186.4 ps;
+        into the tiles setup -401.7 ps, hold -44.9 ps; out of the tiles setup 42.0 ps, hold -160.0 ps
+
+The worst path runs from a bank group's ``data_select`` register through an
+AO22x1 that drives the wire to ``u_tile_0``, so the tile's first hold cell
+on ``id_data`` takes 880 ps on the slew it receives.
+
+The final stage first wrote a netlist that Verilog readers refuse: each
+group buffer of the clock tree carried the name of the net that it drives
+(``clk_far_east`` and 90 more). The stage now renames such cells, and the
+final report read -646.0 ps and -739.9 ns, against -598.9 ps and -381.6 ns
+in the first run before the renaming. The cause of that difference was not
+looked into; a fresh session on the final database and SPEF reads the same
+-646.0 ps as the stage.
+
+ECO
+~~~
+
+``flow/top/eco.tcl`` (``make top-eco``, outside the chain to the final
+database) repairs the routed top on its extracted wires, routes the
+changed nets and then lets the router work on the rest. Its first run
+reached::
+
+  eco: before, setup WNS -598.9 ps, TNS -381584.5 ps, hold WNS -167.3 ps
+  eco: after hold repair, setup WNS -320.3 ps, TNS -73194.7 ps, hold WNS -10.8 ps
+  eco: 5366 cells added or resized
+  eco: 10042 nets rerouted
+
+and was killed for memory in the router's first pass (9,807 violations at
+10%), when signoff's run of the top ran beside it. It has not completed.

@@ -168,10 +168,10 @@ module csl_recompact
     append_rotation <= rotation_next;
   end
 
-`ifndef SYNTHESIS
   // Check the buffer lists only once the tile has been through a reset.
   // Before it they hold no defined value, and a simulation that starts
-  // from all ones fails at the first edge.
+  // from all ones fails at the first edge. Only the check reads this
+  // register, so synthesis removes it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -179,18 +179,15 @@ module csl_recompact
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   // buffers of this cycle's append
   for (genvar s = 0; s < MATERIALS; s++) begin : g_take
     assign last_buffer[s] = spill[s] ? new_buffer[s] : first_buffer[s];
 
-`ifndef SYNTHESIS
     // the issue rule guarantees a candidate for every buffer taken
     always_ff @(posedge clk) begin
       assert (!reset_seen || !reset_n || !needs_buffer[s] || new_buffer[s] != '0);
     end
-`endif
   end
 
   // write the buffers, each position behind its own clock gate
