@@ -25,7 +25,9 @@ add about a third to the placed area, so a tile that starts at 54% ends near
 72%, and its first detailed routing pass left 72,516 violations (run record
 *Tile back end*, pass 1). The tile now starts at 44%, which ends near 59%
 after the clock tree. This misses the plan's 54% and is listed as an open
-item in signoff/pending.
+item in signoff/pending. Every legalisation keeps one free site on each side
+of a cell, because most of the router's violations were end-of-line
+keep-outs on M2 between the pins of abutting cells.
 
 ==========================  =========================================
 Quantity                    Value (tile flow on commit 56f52a0)

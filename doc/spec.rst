@@ -396,3 +396,13 @@ csl_top     716.632 x 424.080 um    two tile columns, the bank spine and
 From here on an RTL change needs a reason from a signoff report, a review
 finding or a failing test, and the landing checks measure coverage at both
 levels.
+
+Changes after the freeze:
+
+==========  ==========================================  ====================================
+Module      Change                                      Reason
+==========  ==========================================  ====================================
+recompact   the wave-buffer check waits until the tile  signoff's gate simulation of the top
+            has been through a reset                    from all-ones registers failed 20 of
+                                                        20 runs at the first clock edge
+==========  ==========================================  ====================================

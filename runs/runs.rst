@@ -7,7 +7,11 @@ tree exists. Overflow is the global placer's final overflow until global
 routing exists. A dash means not measured at that stage. Runs 20 and 27 are signoff's own
 runs on the tile routed for one router pass, with hold at the fast corner;
 run 27 is the whole run, whose DRC figure is the deck's count in the GDS.
-Run 28 was stopped at 70% of the router's first pass.
+Run 28 was stopped at 70% of the router's first pass. Runs 35 and 36 are
+the flat timing of the whole die, top and tiles with their parasitics; the
+cells there are the die's without fill. Top instances count the tiles and
+macros as one each; the top's final row counts its cells without taps
+and fill.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
@@ -42,6 +46,12 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 28   tile        56f52a0   droute 0    --         --          --      --         27934   80,482      tile_backend
 29   tile        03f559d   cts         -44.7      -28.3       -29.4   --         --      78,544      tile_backend
 30   tile        03f559d   groute      -485.6     -679.9      -104.6  0          --      80,332      tile_backend
+31   top         8bb371f   clock tree  -217.2     -68.8       0.0     --         --      63,853      top_backend
+32   top         8bb371f   groute      -596.3     -600.0      -163.4  40         --      63,853      top_backend
+33   top         8bb371f   droute 10   --         --          --      --         17      63,853      top_backend
+34   top         2b5b555   final       -646.0     -739.9      -186.4  --         --      41,423      top_backend
+35   die         2b5b555   flat SS     -1012.5    -3042.3     -159.9  --         --      663,415     top_backend
+36   die         2b5b555   flat FF     -401.7     -4.4        -186.4  --         --      663,415     top_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

@@ -265,3 +265,44 @@ reached::
 
 and was killed for memory in the router's first pass (9,807 violations at
 10%), when signoff's run of the top ran beside it. It has not completed.
+
+Clocks at the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree was balanced on placement's wire estimate, where the tiles came
+out +13.4 ps (slow) and +2.7 ps (fast) from the mean of the top's
+registers. Routed and extracted, the tile means spread much further
+(``make top-port-skew``)::
+
+  port_skew: slow corner, top's mean clk arrival 840.6 ps over 3609 registers
+  port_skew: FAIL u_tile_4 mean, 18724 registers, +87.0 ps from the top's mean, limit 30 ps
+  port_skew: FAIL u_tile_7 mean, 18724 registers, -46.4 ps from the top's mean, limit 30 ps
+  port_skew: FAIL top port registers at the top, 1177 registers, -188.0 to +214.8 ps from their level's mean
+  port_skew: FAIL u_tile_4 mean, 18724 registers, +42.2 ps from the top's mean, limit 30 ps   (fast)
+  port_skew: FAIL u_tile_7 mean, 18724 registers, -33.5 ps from the top's mean, limit 30 ps   (fast)
+
+Five tiles miss at the slow corner and two at the fast one. The taps of
+the trunk need trimming on the routed wires, tile by tile, as an ECO.
+
+Signoff runs
+~~~~~~~~~~~~
+
+The first whole ``signoff run`` of the top stopped on the final netlist
+(the cell and net names above) and on the macro views for the power corner,
+which ``make top-macro-views`` had not yet written. Its structure check
+then asked for the two constant response bits, and no longer found the
+reserved list bits unread, since the list macros store them; the
+configuration was changed to match. Its gate simulation from all-ones
+registers failed all 20 runs at the first clock edge on the tile's
+wave-buffer check, and its crossing search took the tile chain inputs,
+which carry no setup check in the functional mode, as asynchronous. Both
+were fixed (commits 8ff1bee and e747b82) and pass in the later runs.
+
+The run was then killed by the kernel for memory: signoff's own process
+held 45 GB while the DRC deck went through 310 of 620 windows of the GDS.
+A second whole run, alone on the machine, held 24 GB after 83 windows,
+which had found 89,201 markers, and was stopped. Nearly all markers are
+on the top grid's vias (V5.M6.AUX.2 30,692, V4.M5.AUX.2 12,827, V7.M8.AUX.2
+12,019, V6.M7.AUX.2 9,408) and M4 spacing (10,980). A run of the remaining
+layout and timing checks without DRC was killed for memory in turn (36 GB,
+with the port skew script's 13 GB beside it).

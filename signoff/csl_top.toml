@@ -66,3 +66,8 @@ reason = "registers are 32-bit words; byte offsets within a word are ignored as 
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "bit 0 of every response is 0, since the block answers OKAY (0) or SLVERR (2) only, as the interface specification states"
+
+# Each tile draws its power through its own supply pins: 33.2 mW at the
+# power-virus workload in the tile's whole signoff run
+[power]
+macro_mw = { csl_tile = 33.2 }

@@ -13,18 +13,16 @@ tiles and holds the AXI4-Lite registers. The target is ASAP7 at 1.2 GHz.
 ![Top level after placement with the routed tile's 257.040 um outline (make top-place, commit 74330d4): eight tiles (blue), the bank spine (orange, red edge = pins), list macros (green), the top's own cells (grey) and pins (red)](runs/top_placement.png)
 
 **Status: not signed off.** The RTL passes its testbench, mutant and
-coverage checks at both levels. The tile has been routed for two passes of
-the detailed router (14,668 violations left when the run was stopped) and
-read by `signoff run --only timing` and `--only layout`, which gave its
-first routed timing, clock, power and IR figures. Its grid has since been
-resized for the measured power; the tile rebuilt with it has reached global
-route. The top has been built on the routed tile's views through global
-route, which still overflows by 67 tracks. The tile's first whole `signoff
-run`, on its unfinished route, gives SIGNOFF OPEN with every failing check
-listed in `signoff/pending`. No clean routed database, no routed top and
-no signoff run of the top exist yet (see Open items). The
-figures below come from the commits and runs named in each row; the run
-records are in `runs/`.
+coverage checks at both levels, and is frozen. Both levels have been taken
+to GDS by `make`: the tile on a detailed route stopped after the router's
+first pass (52,445 violations left), and the top on that tile's views,
+routed to 17 violations. The tile's whole `signoff run` gives SIGNOFF OPEN.
+The top's `signoff run` could not finish in full: its DRC check ran out of
+memory on the grid's via violations, so every other check was run in
+further runs (see Open items). Flat timing, port-register skew, the SLVT
+share and the scan shift simulation have run on the whole die. No clean
+routed database exists at either level. The figures below come from the
+commits and runs named in each row; the run records are in `runs/`.
 
 ## Targets and results
 
@@ -45,12 +43,16 @@ records are in `runs/`.
 | Tile port-register skew | 41.7 ps | 56.6 ps, 2 of 1,790 registers over | as above (miss) |
 | Tile clock-pin slew, TT | 60 ps | 131.9 ps, 28 of 18,724 pins over | as above (miss) |
 | Tile static IR drop | 0.5% | 3.04% VDD, 2.94% VSS on the first grid; 0.389% and 0.428% on the present grid in a trial on the same cells and wires | `signoff run --only layout` and `--only power,ir`, tile database of commit 58d2ad1 with the grid of commit 56f52a0 (estimate) |
-| Tile global route, present grid | no overflow, timing met | 0 overflow, 59.5% of the routing resources; setup estimate -2,178 ps after repair, on one detoured net | `make tile-groute`, commit 56f52a0 (miss) |
-| Top clock tree | tiles within 30 ps of the mean | -3.6 ps at SS, -6.1 ps at FF; mean insertion 799 ps | `make top-cts`, commit 74330d4 |
-| Top global route | no overflow | 67 tracks in 17 gcells (miss) | `make top-groute`, commit 74330d4 |
+| Tile global route, present grid and padding | no overflow, timing met | 0 overflow, M2 67.8%, M3 67.7%, M4 65.2%; setup estimate -485.6 ps, hold -104.6 ps after repair | `make tile-groute`, commit 03f559d (miss) |
+| Top clock tree, placed | tiles within 30 ps of the mean | +13.4 ps at SS, +2.7 ps at FF; mean insertion 781 ps | `make top-cts`, commit 8bb371f |
+| Tile registers against the top's mean, routed (review R7) | within 30 ps at SS and FF | tile means -46.4 to +87.0 ps at SS (5 of 8 tiles over) and -33.5 to +42.2 ps at FF (2 over) | `make top-port-skew`, top database of commit 2b5b555 (miss) |
+| Top global route | no overflow | 68 tracks in 40 gcells at the south end of the spine (miss) | `make top-groute`, commit 8bb371f |
+| Top detailed route | no violation | 17 after ten router passes: 16 M4 spacing at a bank pin, 1 M6 short at a tile pin | `make top-route`, commit 8bb371f (miss) |
+| Flat timing of the die | no violation | setup -1,012.5 ps at SS, hold -186.4 ps at FF | `make flat`, top database of commit 2b5b555 on the tile of commit 58d2ad1 (miss) |
 | L2 ready at the pins, placement | WNS at least -42 ps | +151.6 and +150.1 ps | `make top-place`, commit 53ad57d |
 | Top static IR drop | 1.9% | not run | |
-| SLVT share | at most 28% of cells | tile 0% of 77,749 cells (65,332 RVT, 12,417 LVT), utilization 60.0% | `scripts/check_vt.tcl` on the tile database of commit 58d2ad1 |
+| SLVT share | at most 28% of cells | tile 0% of 77,749 cells (65,332 RVT, 12,417 LVT), utilization 60.0%; top 0% of 41,423; die 0% of 663,415 | `scripts/check_vt.tcl` on the tile database of commit 58d2ad1 and `make top-vt` at commit 2b5b555 |
+| Scan shift | every chain shifts | tile 16 of 16 chains; top 136 of 136 (8 top chains and 128 tile chains) on its scan and final netlists | `make tile-scan-sim`; for the top, the script run by hand with the arguments of `make top-scan-sim`, commit e747b82 |
 | Tile DRC, LVS | clean | 341 violations of 13 rules; 2,024 shorts traced, on the route stopped after its first pass (52,445 router violations) | `signoff run` in full, tile database of commit 58d2ad1 (miss) |
 | Tile `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 19 checks pass (function, coverage, mutants, gate simulation, equivalence, structure, crossings, power, grid, placement, sdc and others); routing, IR, DRC, LVS, slack, clocks and electrical fail and are listed in `signoff/pending` | `signoff run signoff/csl_tile.toml --record`, commit 635ce36 on the tile database of commit 58d2ad1 |
 | Top DRC, LVS, `signoff run` in full | clean, SIGNOFF PASS | not run: the top has no detailed route | |
@@ -65,50 +67,51 @@ records are in `runs/`.
   times the 50,000 cells of the limits.
 - The tile's detailed route does not end in a working session. The router's
   first pass takes 50 minutes and its second 85 minutes on 10 threads, with
-  a peak of 35 GB, and left 52,445 and then 14,668 violations. A full route
-  needs the machine alone for about five hours, started at the beginning
-  of a session. Its timing ECO (`flow/tile/eco.tcl`) is written and not
-  run.
+  a peak of 35 GB resident, and left 52,445 and then 14,668 violations. A
+  full route needs the machine alone for about five hours, started at the
+  beginning of a session. The tile with the present grid and cell padding
+  (pass 6) stands at global route; whether padding helps the router has not
+  been measured. The tile's timing ECO (`flow/tile/eco.tcl`) has not run.
 - The tile starts at 44% utilization, not the planned 54%, because at 54% it
   grew to 72% and did not route. The miss is listed in `signoff/pending`,
   and the CI floorplan check reports it as a listed miss. The tile is 2.7
   times as wide as tall, against the near-square target, because its height
   is fixed at 93.6 um by the bank group beside it.
-- Tile timing on the first routed database: the split clock gates of the
-  wave buffers miss setup on their enables, because a gate's clock runs
-  about 200 ps ahead of its registers and the enable nets reach gate copies
-  across the tile; the bank capture and L1 slice registers need hold delay
-  cells at their inputs. The scan enable of the gate copies is now repaired
-  in the flow; the tile has not been routed with it.
-- The tile's present grid (M5 every 5.76 um, M6 over the outer rows) read
-  0.389% and 0.428% only in a trial on the old tile's cells and wires. Its
-  denser straps and M2 to M5 stacks raised the routing use after repair to
-  69% on M3 and 65% on M4 (64% and 62% before), and the global route's
-  setup estimate after repair to -2,178 ps on a detoured buffer net, which
-  has to be read before that tile is routed.
-- The top's global route overflows by 67 tracks at bank groups 0 and 4, so
-  its stage stops there. The clock tree is balanced at the slow corner
-  only, which leaves the far `wave_taken` flops behind five hold cells
-  (-210 ps setup) and a tile row 39 ps apart at the fast corner (run record
-  *Top back end*).
-- Not run yet: detailed routing of the top, GDS of either level from a
-  clean route, hand-off views from a clean tile, the top's power and IR
-  drop with the bumps (`signoff/csl_top.bumps.toml`), flat timing,
-  port-register skew at the top, the SLVT share of the whole die, and the
-  top's `signoff run`. The scan shift simulation passed through every chain
-  of the routed tile's netlist. The scripts for these exist (`make
-  signoff`) and each own check was seen to fail on a bad input (run record
-  *The project's own checks on bad inputs*).
+- Tile setup: of signoff's 5,554 failing endpoints on the routed tile, 3,483
+  are the wave buffer entries behind the `owner` selects (-340.8 ps) and 166
+  the enables of the split clock gates (-448.7 ps). The flops of one wave
+  buffer position lie across the whole tile, so the `owner` trees and the
+  enable nets span it; placing each wave buffer's flops together has not
+  been tried (run record *Tile back end*, pass 6).
+- The top was built and signed off on the views of the tile's capped route
+  of pass 3, with its old grid. The top's global route overflowed, so no
+  repair ran before detailed routing: flat timing misses setup by 1,012.5
+  ps and hold by 186.4 ps, and the tiles' clocks are -46.4 to +87.0 ps from
+  the top's mean at SS. The top's ECO stage (`make top-eco`) repaired to
+  -320.3 ps and -10.8 ps before routing, and was killed for memory in its
+  router's first pass, while signoff ran beside it.
+- The top's DRC: the kit's deck found 89,201 markers in the first 83 of 620
+  windows, nearly all on the top grid's vias (V5.M6.AUX.2 30,692, V4.M5.AUX.2
+  12,827, V7.M8.AUX.2 12,019, V6.M7.AUX.2 9,408) and M4 spacing (10,980).
+  Signoff's process grew by about 0.2 GB for each window read. The first
+  whole run was killed for memory (45 GB), and the second was stopped at
+  24 GB after 83 windows, so the whole run of the top has not finished and
+  the top has no record row in `runs/signoff.csv`. The other checks ran in
+  a run of their own without DRC.
+- Four-state reset simulation, coverage, mutants and the function checks
+  pass at both levels.
 
 ## RTL freeze
 
-The RTL is frozen: its last change moved the bank groups' read-and-fill
-assertion behind the end of reset for signoff's gate simulation from
-all-ones registers (commit 635ce36), and the outline
+The RTL is frozen at commit 635ce36, and the outline
 of the first full pass is 257.040 x 93.6 um for the tile and 716.632 x
 424.080 um for the top (specification, section *RTL freeze*). An RTL
 change now needs a reason from a signoff report, a review finding or a
-failing test, and `make ci` measures coverage at both levels.
+failing test, and `make ci` measures coverage at both levels. One change
+was made since: the tile's wave-buffer check waits for the tile's first
+reset, because signoff's gate simulation of the top from all-ones registers
+failed 20 of 20 runs at the first clock edge (commit e747b82; 20 of 20 pass
+with it).
 - Surviving mutants: at the tile, an issue-rule lane sum stuck so that an
   issue comes one cycle late (no cycle-exact reference of the issue rule
   exists in the bench to catch it), a wave-buffer clock gate's clock
@@ -137,6 +140,8 @@ counts as signed off.
 | `make ci` | the landing checks: testbench, mutants and coverage at both levels, the tile flow through placement with its floorplan check, and `signoff run --early` on both levels |
 | `make tile-place`, `make top-place` | one level through placement; every stage reruns only when the content of its inputs changes |
 | `make tile-route`, `make top-route` | scan, clock tree, global and detailed routing (the tile's route takes about five hours; `TILE_ROUTE_ITERATIONS` caps it) |
+| `make top-eco` | timing ECO on the routed top (not in the chain to the final database yet) |
+| `make flat`, `make top-checks` | flat timing of the die; scan shift through every chain, port-register skew and the SLVT share |
 | `make signoff` | every level to GDS, then `signoff run`, flat timing, port-register skew, the SLVT share and the reset simulation (not yet run through) |
 | `make model` | the cycle model that sized the wave storage |
 | `make pictures` | the layout pictures in `runs/` |
