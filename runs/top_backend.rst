@@ -306,3 +306,39 @@ on the top grid's vias (V5.M6.AUX.2 30,692, V4.M5.AUX.2 12,827, V7.M8.AUX.2
 12,019, V6.M7.AUX.2 9,408) and M4 spacing (10,980). A run of the remaining
 layout and timing checks without DRC was killed for memory in turn (36 GB,
 with the port skew script's 13 GB beside it).
+
+The checks were then run in groups on the same database (RTL of commit
+e747b82, configuration of commit 716b9f2 for power and IR):
+
+=============================================  ===============================================================
+Checks                                         Result
+=============================================  ===============================================================
+lock, size, design, structure, equiv, rtl      pass (second whole run, stopped in DRC)
+crossings, coverage, bench, gatesim (20 of     pass (second whole run)
+20), grid, mutants, power, macros
+placement                                      pass
+routing                                        fail: the router's 17 violations
+power, IR                                      439 mW; drop 11.9% on VDD and 6.15% on VSS against 1.9%
+corners, parasitics                            pass
+slack                                          fail: setup -646.0 ps at SS (6,040 endpoints), hold -186.4 ps
+                                               at FF (1,431 endpoints)
+electrical                                     fail: 1,001 slew and 23 capacitance violations at SS
+clocks                                         fail: port-register skew 214.8 ps at SS (566 of 1,184), clock
+                                               slew 102.2 ps at TT (6 pins)
+exceptions, constrained, sdc                   pass
+DRC                                            not finished (memory)
+=============================================  ===============================================================
+
+::
+
+  fail drop/VDD: 11.919 % (at most 1.9), 83.4 mV at clkbuf_1_1_1_clk_far_east (582.498, 216)
+  fail drop/VSS: 6.153 % (at most 1.9), 43.1 mV at u_tile_3 (138.456, 365.976)
+  fail setup/func/SS: -0.64596 ns (at least 0), g_bank[2].u_bank_group.data_select[0]$_DFF_P_/QN
+       to u_tile_2/id_data[415]; 6040 of 24630 endpoints miss, by 640.8 ns in all
+  fail hold/func/FF: -0.18639 ns (at least 0), u_sched.g_column[0].u_column.g_tile[3].u_state.ready_seen$_SDFF_PN0_/QN
+       to u_sched.g_column[0].u_column.request_held[3]$_SDFF_PN0_/D; 1431 of 24758 endpoints miss
+
+The IR run counts each tile at 33.2 mW, the tile's power at the power-virus
+workload in its own whole run. Signoff takes a macro's power only from its
+Liberty and that entry, and the tile's timing views carry no power. The top grid was sized for the top's own cells and the banks, and
+has not been checked against the tiles' current.

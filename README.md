@@ -50,13 +50,13 @@ commits and runs named in each row; the run records are in `runs/`.
 | Top detailed route | no violation | 17 after ten router passes: 16 M4 spacing at a bank pin, 1 M6 short at a tile pin | `make top-route`, commit 8bb371f (miss) |
 | Flat timing of the die | no violation | setup -1,012.5 ps at SS, hold -186.4 ps at FF | `make flat`, top database of commit 2b5b555 on the tile of commit 58d2ad1 (miss) |
 | L2 ready at the pins, placement | WNS at least -42 ps | +151.6 and +150.1 ps | `make top-place`, commit 53ad57d |
-| Top static IR drop | 1.9% | not run | |
+| Top static IR drop | 1.9% | 11.9% VDD, 6.15% VSS at 439 mW, each tile counted at 33.2 mW | `signoff run --only power,ir`, commit 716b9f2 on the top database of commit 2b5b555 (miss) |
 | SLVT share | at most 28% of cells | tile 0% of 77,749 cells (65,332 RVT, 12,417 LVT), utilization 60.0%; top 0% of 41,423; die 0% of 663,415 | `scripts/check_vt.tcl` on the tile database of commit 58d2ad1 and `make top-vt` at commit 2b5b555 |
 | Scan shift | every chain shifts | tile 16 of 16 chains; top 136 of 136 (8 top chains and 128 tile chains) on its scan and final netlists | `make tile-scan-sim`; for the top, the script run by hand with the arguments of `make top-scan-sim`, commit e747b82 |
 | Tile DRC, LVS | clean | 341 violations of 13 rules; 2,024 shorts traced, on the route stopped after its first pass (52,445 router violations) | `signoff run` in full, tile database of commit 58d2ad1 (miss) |
 | Tile `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 19 checks pass (function, coverage, mutants, gate simulation, equivalence, structure, crossings, power, grid, placement, sdc and others); routing, IR, DRC, LVS, slack, clocks and electrical fail and are listed in `signoff/pending` | `signoff run signoff/csl_tile.toml --record`, commit 635ce36 on the tile database of commit 58d2ad1 |
-| Top DRC, LVS, `signoff run` in full | clean, SIGNOFF PASS | not run: the top has no detailed route | |
-| Landing checks | `make ci` passes | pass in 12 min 47 s on a clean clone with an empty home, coverage included | `.ci/run`, commit 6e0ee45 |
+| Top `signoff run` | SIGNOFF PASS | whole run not finished: killed for memory in DRC (89,201 markers in 83 of 620 windows, nearly all on the grid's vias). In runs of their own: function, coverage, mutants, gate simulation (20 of 20), equivalence, structure, crossings, placement, grid, power, macros, corners, parasitics, sdc, constrained and exceptions pass; routing (17), slack (-646.0 ps SS, -186.4 ps hold FF), electrical, clocks (port-register skew 214.8 ps) and IR fail; LVS did not finish in the working session | commits e747b82 and 716b9f2 on the top database of commit 2b5b555; each miss in `signoff/pending` |
+| Landing checks | `make ci` passes | pass in 13 min 6 s on a clean clone with an empty home, coverage included | `.ci/run`, commit 716b9f2 |
 
 ## Open items
 
