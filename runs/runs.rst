@@ -11,7 +11,8 @@ Run 28 was stopped at 70% of the router's first pass. Runs 35 and 36 are
 the flat timing of the whole die, top and tiles with their parasitics; the
 cells there are the die's without fill. Top instances count the tiles and
 macros as one each; the top's final row counts its cells without taps
-and fill.
+and fill. Run 37 is signoff's timing of the top in a run of its own, since
+its whole run was killed for memory in DRC.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
@@ -52,6 +53,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 34   top         2b5b555   final       -646.0     -739.9      -186.4  --         --      41,423      top_backend
 35   die         2b5b555   flat SS     -1012.5    -3042.3     -159.9  --         --      663,415     top_backend
 36   die         2b5b555   flat FF     -401.7     -4.4        -186.4  --         --      663,415     top_backend
+37   top         e747b82   signoff     -646.0     -640.8      -186.4  --         --      41,423      top_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

@@ -14,9 +14,10 @@ tiles and holds the AXI4-Lite registers. The target is ASAP7 at 1.2 GHz.
 
 **Status: not signed off.** The RTL passes its testbench, mutant and
 coverage checks at both levels, and is frozen. Both levels have been taken
-to GDS by `make`: the tile on a detailed route stopped after the router's
-first pass (52,445 violations left), and the top on that tile's views,
-routed to 17 violations. The tile's whole `signoff run` gives SIGNOFF OPEN.
+to GDS by `make`: the tile with the flow of commit 58d2ad1, on a detailed
+route stopped after the router's first pass (52,445 violations left), and
+the top on that tile's views, routed to 17 violations. The tile with the
+present grid and cell padding has reached global route only. The tile's whole `signoff run` gives SIGNOFF OPEN.
 The top's `signoff run` could not finish in full: its DRC check ran out of
 memory on the grid's via violations, so every other check was run in
 further runs (see Open items). Flat timing, port-register skew, the SLVT
