@@ -305,7 +305,9 @@ which had found 89,201 markers, and was stopped. Nearly all markers are
 on the top grid's vias (V5.M6.AUX.2 30,692, V4.M5.AUX.2 12,827, V7.M8.AUX.2
 12,019, V6.M7.AUX.2 9,408) and M4 spacing (10,980). A run of the remaining
 layout and timing checks without DRC was killed for memory in turn (36 GB,
-with the port skew script's 13 GB beside it).
+with the port skew script's 13 GB beside it). LVS alone grew to 40 GB in 17
+minutes and was stopped before the machine ran out; the top's 1,535,854 fill
+cells of one or half a site are the largest part of its layout.
 
 The checks were then run in groups on the same database (RTL of commit
 e747b82, configuration of commit 716b9f2 for power and IR):
@@ -327,6 +329,7 @@ clocks                                         fail: port-register skew 214.8 ps
                                                slew 102.2 ps at TT (6 pins)
 exceptions, constrained, sdc                   pass
 DRC                                            not finished (memory)
+LVS                                            not finished: stopped at 40 GB after 17 minutes
 =============================================  ===============================================================
 
 ::
