@@ -19,8 +19,8 @@ route stopped after the router's first pass (52,445 violations left), and
 the top on that tile's views, routed to 17 violations. The tile with the
 present grid and cell padding has reached global route only. The tile's whole `signoff run` gives SIGNOFF OPEN.
 The top's `signoff run` could not finish in full: its DRC check ran out of
-memory on the grid's via violations, so every other check was run in
-further runs (see Open items). Flat timing, port-register skew, the SLVT
+memory on the grid's via violations. The other checks were run in runs of
+their own, where LVS ran out of memory as well (see Open items). Flat timing, port-register skew, the SLVT
 share and the scan shift simulation have run on the whole die. No clean
 routed database exists at either level. The figures below come from the
 commits and runs named in each row; the run records are in `runs/`.
