@@ -240,8 +240,9 @@ placement on::
 
 Routing use after repair is 67.8% on M2, 67.7% on M3 and 65.2% on M4, close
 to pass 5. Whether the padding helps the detailed router has not been
-measured: the tile's route needs the machine alone, and the top's route ran
-in this time.
+measured: a first router pass on this database was stopped at 20% of the
+pass, before it reported a violation count that could be compared, to
+leave the machine to the top's signoff runs.
 
 The flow's final report of pass 3 (-79.4 ps) was wrong. Its SPEF read back
 into a fresh session gives -448.7 ps on the same path as signoff, so the
