@@ -57,7 +57,7 @@ commits and runs named in each row; the run records are in `runs/`.
 | Tile DRC, LVS | clean | 341 violations of 13 rules; 2,024 shorts traced, on the route stopped after its first pass (52,445 router violations) | `signoff run` in full, tile database of commit 58d2ad1 (miss) |
 | Tile `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 19 checks pass (function, coverage, mutants, gate simulation, equivalence, structure, crossings, power, grid, placement, sdc and others); routing, IR, DRC, LVS, slack, clocks and electrical fail and are listed in `signoff/pending` | `signoff run signoff/csl_tile.toml --record`, commit 635ce36 on the tile database of commit 58d2ad1 |
 | Top `signoff run` | SIGNOFF PASS | whole run not finished: killed for memory in DRC (89,201 markers in 83 of 620 windows, nearly all on the grid's vias). In runs of their own: function, coverage, mutants, gate simulation (20 of 20), equivalence, structure, crossings, placement, grid, power, macros, corners, parasitics, sdc, constrained and exceptions pass; routing (17), slack (-646.0 ps SS, -186.4 ps hold FF), electrical, clocks (port-register skew 214.8 ps) and IR fail; LVS did not finish (stopped at 40 GB, as it would have exhausted the machine) | commits e747b82 and 716b9f2 on the top database of commit 2b5b555; each miss in `signoff/pending` |
-| Landing checks | `make ci` passes | pass in 13 min 6 s on a clean clone with an empty home, coverage included | `.ci/run`, commit 716b9f2 |
+| Landing checks | `make ci` passes | pass in 13 min 24 s on a clean clone with an empty home, coverage included | `.ci/run`, commit 7d20973 |
 
 ## Open items
 
