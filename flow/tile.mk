@@ -83,7 +83,7 @@ tile-groute: $(TILE_DIR)/7_groute.odb $(TILE_DIR)/reports/groute_congestion.png
 # (counted from 0; 64 is the router's own limit). The first pass takes 40 to
 # 50 minutes and a peak of over 30 GB, so the tile routes alone.
 TILE_ROUTE_ITERATIONS ?= 64
-$(TILE_DIR)/8_route.sha: $(TILE_DIR)/7_groute.odb flow/tile/route.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
+$(TILE_DIR)/8_route.sha: $(TILE_DIR)/7_groute.odb flow/tile/route.tcl flow/tile/route_resume.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
 	@mkdir -p $(TILE_DIR)/logs
 	@{ sha256sum $(filter-out tile-always,$^); echo "ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -94,7 +94,7 @@ tile-route: tile-groute $(TILE_DIR)/8_route.odb
 # Timing ECO on the routed tile: setup, then hold with margin. It is not in
 # the chain to the final database while detailed routing ends with
 # violations, since its own routing pass would take as long again.
-$(TILE_DIR)/9_eco.sha: $(TILE_DIR)/8_route.odb flow/tile/eco.tcl flow/tile/hold.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
+$(TILE_DIR)/9_eco.sha: $(TILE_DIR)/8_route.odb flow/tile/eco.tcl flow/tile/hold.tcl flow/tile/route_resume.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
 	$(tile_checksum)
 $(TILE_DIR)/9_eco.odb: $(TILE_DIR)/9_eco.sha
 	$(call tile_run,9_eco,$(TILE_OPENROAD) flow/tile/eco.tcl)

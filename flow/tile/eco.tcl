@@ -134,7 +134,23 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -resistance_aware
-detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
+
+# Route the changed nets. The router's own schedule would spend three
+# passes rechecking every worker, since the database has routes; it is
+# stepped instead as in a resumed route (flow/tile/route_resume.tcl): one
+# incremental pass routes what is open, then the repair passes of the
+# router's schedule run until no violation is left.
+source flow/tile/route_resume.tcl
+detailed_route -single_step_dr -output_drc $out/reports/eco_drc.rpt -verbose 1
+route_step "eco: incremental route" 7 0 3 1 0 1 0.950 3 1
+foreach {row row_args} [route_schedule] {
+  if {[detailed_route_num_drvs] == 0} {
+    break
+  }
+  lassign $row_args size offset maze drc marker fixed decay mode
+  route_step "eco: row $row" $size $offset $maze $drc $marker $fixed $decay $mode 0
+}
+drt::step_end
 set violations [detailed_route_num_drvs]
 write_db $out/9_eco.odb
 

@@ -3,15 +3,15 @@ source flow/load.tcl
 set out build/csl_tile
 file mkdir $out/reports
 read_corner slow
-# A stopped route resumes from the router's last snapshot with
-# ROUTE_RESUME=1. The router then routes incrementally: its first three
-# passes only route what is open, and the later ones repair violations.
+# A stopped route resumes from its last database with ROUTE_RESUME=1 (see
+# the resume below).
 set snapshots $out/route_snapshots
 set start $out/7_groute.odb
 set routed [lindex [exec sha256sum $start] 0]
-if {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME) eq "1"} {
+set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME) eq "1"}]
+if {$resume} {
   set taken [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
-    [glob -nocomplain $snapshots/drt_iter*.odb]]
+    [glob -nocomplain $snapshots/drt_*.odb]]
   if {![llength $taken]} {
     error "route: ROUTE_RESUME=1 but no snapshot in $snapshots"
   }
@@ -45,11 +45,16 @@ set route_arguments {}
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   lappend route_arguments -droute_end_iter $::env(ROUTE_ITERATIONS)
 }
-# Write the database after each pass of the router, so that a stopped
-# route can resume from there
-set_debug_level DRT snapshot 1
-detailed_route_debug -snapshot_dir $snapshots
-detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1 {*}$route_arguments
+if {!$resume} {
+  # Write the database after each pass of the router, so that a stopped
+  # route can resume from there
+  set_debug_level DRT snapshot 1
+  detailed_route_debug -snapshot_dir $snapshots
+  detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1 {*}$route_arguments
+} else {
+  source flow/tile/route_resume.tcl
+  resume_route $snapshots $start $out/reports/route_drc.rpt
+}
 set violations [detailed_route_num_drvs]
 
 # Antenna rules, where the kit has them. ASAP7 has none and no diode cell,

@@ -1,0 +1,122 @@
+# Resuming a stopped detailed route of the tile
+#
+# The router keeps no violation markers in the database, and on a database
+# that already has routes its own schedule runs its first three passes in
+# incremental mode, each of which rechecks every worker (48 minutes a pass on
+# the tile). Here the router is stepped from this script instead: one
+# incremental pass finds the violations, then the repair passes follow the
+# router's own schedule (OpenROAD's FlexDR strategy table, rows 3 to 64) from
+# the row where the last run stopped.
+#
+# ROUTE_MINUTES bounds the run. A pass is not begun when the one before it,
+# taken again, would overrun the bound; the route then goes to the snapshot
+# folder (drt_step.odb, with the next row in drt_step.next) and the stage
+# stops with an error, so that no 8_route.odb is written from it.
+
+# Rows 3 to 64 of the router's schedule: worker size in gcells, offset,
+# maze passes, DRC, marker and fixed-shape costs as multiples of the router's
+# route-shape cost (8) and marker cost (32), marker decay, rip-up mode
+# (0 DRC, 1 ALL, 2 NEARDRC, 3 INCR) and whether to follow the guides.
+proc route_schedule {} {
+  set rows {
+     3 {7  0  8  1 1   2 0.950 0}  4 {7 -1  8  1 1   2 0.950 0}
+     5 {7 -2  8  1 1   2 0.950 0}  6 {7 -3  8  1 1   2 0.950 0}
+     7 {7 -4  8  1 1   2 0.950 0}  8 {7 -5  8  1 1   2 0.950 0}
+     9 {7 -6  8  1 1   2 0.950 0} 10 {7  0  8  2 1   3 0.950 0}
+    11 {7 -1  8  2 1   3 0.950 0} 12 {7 -2  8  2 1   3 0.950 0}
+    13 {7 -3  8  2 1   3 0.950 0} 14 {7 -4  8  2 1   3 0.950 0}
+    15 {7 -5  8  2 1   4 0.950 0} 16 {7 -6  8  2 1   4 0.950 0}
+    17 {7 -3  8  1 1   4 0.950 1} 18 {7  0  8  4 1   4 0.950 0}
+    19 {7 -1  8  4 1   4 0.950 0} 20 {7 -2  8  4 1  10 0.950 0}
+    21 {7 -3  8  4 1  10 0.950 0} 22 {7 -4  8  4 1  10 0.950 0}
+    23 {7 -5  8  1 1  10 0.950 2} 24 {7 -6  8  4 1  10 0.950 0}
+    25 {5 -2  8  1 1  10 0.950 1} 26 {7  0  8  8 2  10 0.950 0}
+    27 {7 -1  8  8 2  10 0.950 0} 28 {7 -2  8  8 2  10 0.950 0}
+    29 {7 -3  8  8 2  10 0.950 0} 30 {7 -4  8  1 1  50 0.950 2}
+    31 {7 -5  8  8 2  50 0.950 0} 32 {7 -6  8  8 2  50 0.950 0}
+    33 {3 -1  8  1 1  50 0.950 1} 34 {7  0  8 16 4  50 0.950 0}
+    35 {7 -1  8 16 4  50 0.950 0} 36 {7 -2  8 16 4  50 0.950 0}
+    37 {7 -3  8  1 1  50 0.950 2} 38 {7 -4  8 16 4  50 0.950 0}
+    39 {7 -5  8 16 4  50 0.950 0} 40 {7 -6  8 16 4 100 0.990 0}
+    41 {3 -2  8  1 1 100 0.990 1} 42 {7  0 16 16 4 100 0.990 0}
+    43 {7 -1 16 16 4 100 0.990 0} 44 {7 -2 16  1 1 100 0.990 2}
+    45 {7 -3 16 16 4 100 0.990 0} 46 {7 -4 16 16 4 100 0.990 0}
+    47 {7 -5 16 16 4 100 0.990 0} 48 {7 -6 16 16 4 100 0.990 0}
+    49 {3  0  8  1 1 100 0.990 1} 50 {7  0 32 32 8 100 0.999 0}
+    51 {7 -1 32  1 1 100 0.999 2} 52 {7 -2 32 32 8 100 0.999 0}
+    53 {7 -3 32 32 8 100 0.999 0} 54 {7 -4 32 32 8 100 0.999 0}
+    55 {7 -5 32 32 8 100 0.999 0} 56 {7 -6 32 32 8 100 0.999 0}
+    57 {3 -1  8  1 1 100 0.999 1} 58 {7  0 64  1 1 100 0.999 2}
+    59 {7 -1 64 64 16 100 0.999 0} 60 {7 -2 64 64 16 100 0.999 0}
+    61 {7 -3 64 64 16 100 0.999 0} 62 {7 -4 64 64 16 100 0.999 0}
+    63 {7 -5 64 64 16 100 0.999 0} 64 {7 -6 64 64 16 100 0.999 0}
+  }
+  return $rows
+}
+
+# One pass of the router; returns its time in seconds
+proc route_step {label size offset maze drc marker fixed decay mode guide} {
+  set shape 8
+  set marker_unit 32
+  set began [clock seconds]
+  drt::step_dr $size $offset $maze [expr {$drc * $shape}] \
+    [expr {$marker * $marker_unit}] [expr {$fixed * $shape}] $decay $mode $guide
+  set took [expr {[clock seconds] - $began}]
+  puts [format "route: %s, %d violations after %.1f min" \
+    $label [detailed_route_num_drvs] [expr {$took / 60.0}]]
+  return $took
+}
+
+proc resume_route {snapshots start report} {
+  set first 3
+  if {[file tail $start] eq "drt_step.odb"} {
+    set file [open $snapshots/drt_step.next]
+    set first [string trim [read $file]]
+    close $file
+    if {![string is integer -strict $first] || $first < 3 || $first > 64} {
+      error "route: $snapshots/drt_step.next holds no schedule row"
+    }
+  }
+  set last 64
+  if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) < $last} {
+    set last $::env(ROUTE_ITERATIONS)
+  }
+  set budget 0
+  if {[info exists ::env(ROUTE_MINUTES)]} {
+    set budget [expr {$::env(ROUTE_MINUTES) * 60}]
+  }
+  set began [clock seconds]
+
+  detailed_route -single_step_dr -output_drc $report -verbose 1
+  # The incremental pass that finds the violations: row 0's worker layout
+  set took [route_step "incremental check" 7 0 3 1 0 1 0.950 3 1]
+
+  set next $first
+  set stopped 0
+  foreach {row row_args} [route_schedule] {
+    if {$row < $first} {
+      continue
+    }
+    if {$row > $last || [detailed_route_num_drvs] == 0} {
+      break
+    }
+    if {$budget > 0 && [clock seconds] - $began + $took > $budget} {
+      set stopped 1
+      break
+    }
+    lassign $row_args size offset maze drc marker fixed decay mode
+    set took [route_step "row $row" $size $offset $maze $drc $marker $fixed \
+      $decay $mode 0]
+    set next [expr {$row + 1}]
+  }
+  drt::step_end
+  set violations [detailed_route_num_drvs]
+  if {$stopped && $violations > 0} {
+    write_db $snapshots/drt_step.odb
+    set file [open $snapshots/drt_step.next w]
+    puts $file $next
+    close $file
+    error "route: stopped at the time bound with $violations violations;\
+      resume from row $next with ROUTE_RESUME=1"
+  }
+}
