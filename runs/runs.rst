@@ -19,6 +19,12 @@ of pass 5 in runs of their own, the DRC figure the deck's marker count.
 Run 44 was stopped in the router's second pass; run 45 is the same route
 with the database written after each pass, and its DRC figure the router's
 count after the pass named. Run 46 resumed run 45 from its second pass.
+Runs 47 to 54 are one run that resumed it by steps: an incremental pass,
+then rows 3 to 9 of the router's schedule, each with the router's count
+after it. Runs 55 and 56 are trials of the tile's global route stage with
+one change each (a star on the commit): the route after the hold repair
+incremental without the resistance weighting (55), and a full
+resistance-aware route (56).
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
@@ -69,6 +75,16 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 44   tile        ee6830d   droute 0    --         --          --      --         82656   79,107      tile_backend
 45   tile        9fbc640   droute 1    --         --          --      --         23435   79,107      tile_backend
 46   tile        5ee61ba   resumed 0   --         --          --      --         25832   79,107      tile_backend
+47   tile        f11d027   step incr   --         --          --      --         25832   79,107      tile_backend
+48   tile        f11d027   row 3       --         --          --      --         3678    79,107      tile_backend
+49   tile        f11d027   row 4       --         --          --      --         1897    79,107      tile_backend
+50   tile        f11d027   row 5       --         --          --      --         1235    79,107      tile_backend
+51   tile        f11d027   row 6       --         --          --      --         878     79,107      tile_backend
+52   tile        f11d027   row 7       --         --          --      --         594     79,107      tile_backend
+53   tile        f11d027   row 8       --         --          --      --         398     79,107      tile_backend
+54   tile        f11d027   row 9       --         --          --      --         339     79,107      tile_backend
+55   tile        5cffe9e*  groute A    -757.1     -594.1      -68.8   0          --      79,107      tile_backend
+56   tile        5cffe9e*  groute C    -164.8     -62.0       -23.0   0          --      79,107      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

@@ -422,6 +422,89 @@ nets; its reroute was not run. Pass 3's wires are not clean, and its worst paths
 pass 7 shortened, so only pass 7's routed database can tell how far the
 ECO gets.
 
+Pass 7: the route resumed by steps
+----------------------------------
+
+The router keeps no violation markers in the database. On a database that
+has routes, its own schedule runs its first three passes in incremental
+mode, and each of them rechecks every worker: the resume of the last
+session spent 48 minutes on the first of them and would have spent as long
+on each of the next two before its first repair pass. When it resumes, the
+route stage now steps the router from ``flow/tile/route_resume.tcl``
+(``detailed_route -single_step_dr``, then ``drt::step_dr`` for each pass
+and ``drt::step_end``): one incremental pass counts the violations, and the
+repair passes follow the router's own schedule (rows 3 to 64 of OpenROAD's
+FlexDR strategy table) from the row where the last run stopped.
+``ROUTE_MINUTES`` bounds the run. A pass is not begun when the pass before
+it, taken again, would overrun the bound; the route then goes to
+``route_snapshots/drt_step.odb`` with the next row in ``drt_step.next``,
+and the stage stops without an ``8_route.odb``.
+
+Resumed from the snapshot of the last session (``make tile-route
+THREADS=14 ROUTE_RESUME=1 ROUTE_MINUTES=270``, commit f11d027), with a peak
+of 42.1 GB in row 3 and 33 to 39 GB after it::
+
+  route: incremental check, 25832 violations after 44.8 min
+  route: row 3, 3678 violations after 73.2 min
+  route: row 4, 1897 violations after 42.1 min
+  route: row 5, 1235 violations after 29.7 min
+  route: row 6, 878 violations after 21.4 min
+  route: row 7, 594 violations after 19.5 min
+  route: row 8, 398 violations after 19.3 min
+  route: row 9, 339 violations after 18.7 min
+  route: stopped at the time bound with 339 violations; resume from row 10 with ROUTE_RESUME=1
+
+Violations by layer after row 9 (none left on M1)::
+
+  Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+  CutSpcTbl            0      0      0     23      0      9      0      2      0
+  EOL                  1      0      2      0     11      0      1      0      1
+  Metal Spacing       22      0     53      0     43      0     22      0     10
+  Short               17      1     19      0     15      0      3      0      0
+  eolKeepOut           6      0     15      0     51      0      9      0      3
+
+Row 3 took 86% of the violations away, rows 4 to 8 took 29 to 48% each,
+and row 9 took 15% (398 to 339); the passes shortened from 73 to 19
+minutes. From row 10 the schedule raises the cost of each violation. The
+stage stopped at its bound after row 9 (``== 8_route took 16186 s``) and
+wrote ``drt_step.odb`` with row 10 as the next; the incremental pass of
+the next resume counts its violations again. The route held 896,133 um of
+wire.
+
+Pass 7: the global route after hold repair, full or incremental
+----------------------------------------------------------------
+
+After the hold repair the stage legalises and routes again only what
+changed. On pass 7 that was more than it looked: 98 design-rule buffers
+and 273 hold delay cells went in, legalisation moved neighbours by 5,610
+um in all (at most 19.8 um), and the incremental route rerouted 37,328 of
+the 76,712 nets. Rerouted one at a time with the resistance weighting,
+they went to M5 and M6, and the first route's layer balance was lost. The
+detailed router's violations then sat on those layers (44,880 of 82,656
+after its first pass on M4 to M6 and their cuts).
+
+Two trials ran the stage again in a copy of the tree, at one thread, from
+the build's clock-tree database, with one change each. The figures are the
+stage's own report at the slow corner and the router's usage of each
+layer's adjusted capacity:
+
+=====================================================  =========  =========  ========  =====  =====  =====  =====  =====
+Route after the hold repair                            Setup WNS  Setup TNS  Hold WNS  M2     M3     M4     M5     M6
+=====================================================  =========  =========  ========  =====  =====  =====  =====  =====
+incremental, resistance-aware (the stage, pass 7)      -194.9 ps  -99.4 ns   -48.0 ps  33.1%  33.1%  56.6%  74.8%  90.7%
+incremental, without the resistance weighting          -757.1 ps  -594.1 ns  -68.8 ps  71.3%  70.1%  65.4%  38.8%  42.8%
+full route, resistance-aware, 50 congestion passes     -164.8 ps  -62.0 ns   -23.0 ps  62.4%  60.3%  58.7%  49.5%  64.1%
+(first route, before any repair, for comparison)       -43.7 ps   -23.1 ns   -19.9 ps  61.4%  59.7%  57.4%  45.1%  57.8%
+=====================================================  =========  =========  ========  =====  =====  =====  =====  =====
+
+Without the weighting the long nets fell back to M2 and M3 and setup went
+to -757 ps. A full route after the repair kept the first route's layer
+balance (M6 at 64% instead of 91%) and gave the best timing of the three,
+for 2.6% more wire (1,135,275 um against 1,106,259 um). It is not in the
+flow: the detailed route of pass 7 rests on the present global route, and
+a change to the stage starts that route again. The full route is the
+change for the tile's next rebuild.
+
 ============  ==========  ==========  ==========  =========  =============
 Pass, stage   Setup WNS   Setup TNS   Hold WNS    Overflow   Cells, util
 ============  ==========  ==========  ==========  =========  =============
@@ -448,8 +531,13 @@ Pass, stage   Setup WNS   Setup TNS   Hold WNS    Overflow   Cells, util
 7 droute 0    --          --          --          --         82,656 violations
 7 droute 1    --          --          --          --         23,435 violations
 7 resumed 0   --          --          --          --         25,832 violations
+7 stepped 9   --          --          --          --         339 violations
+7 groute C    -164.8 ps   -62.0 ns    -23.0 ps    0          79,107 (trial)
 ============  ==========  ==========  ==========  =========  =============
 
 The signoff row is signoff's own timing run on the capped route, with hold
 at the fast corner; the other rows are the flow's reports at the slow
-corner (hold at both corners from the clock tree on).
+corner (hold at both corners from the clock tree on). Row *7 stepped 9*
+is the route resumed by steps, after row 9 of the router's schedule; row
+*7 groute C* is the trial with a full route after the hold repair, which
+is not in the flow.

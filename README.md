@@ -19,10 +19,11 @@ route stopped after the router's first pass (52,445 violations left), and
 the top on that tile's views, last with the grid and routing of commit
 5fcbc44 (pass 5), routed to 47 violations. The tile with the present grid,
 cell padding and resistance-aware routing (pass 7, commit aa310dc) reached
--194.9 ps at global route, and its detailed route has run two of the
-router's passes (82,656 and then 23,435 violations); the route stage now
-writes the database after each pass and resumes from it, so the route can
-go on over several sessions. The tile's whole `signoff run` gives SIGNOFF OPEN.
+-194.9 ps at global route. Its detailed route goes on over sessions: after
+82,656 and 23,435 violations in the router's first two passes, the route
+stage, resumed and stepped straight into the router's repair passes
+(commit f11d027), took it to 339 violations after row 9 of the router's
+schedule, where it stopped at its time bound; it is not finished. The tile's whole `signoff run` gives SIGNOFF OPEN.
 The top's whole `signoff run` has not been recorded: on pass 4 its DRC ran
 out of memory on the grid's via violations, and LVS alone did too. On pass 5
 (new grid) DRC ran to its end alone; the checks were run in groups of their
@@ -53,7 +54,8 @@ commits and runs named in each row; the run records are in `runs/`.
 | Tile global route, present grid, padding and resistance-aware routing | no overflow, timing met | 0 overflow; setup -194.9 ps (TNS -99.4 ns), hold -48.0 ps after design rule and hold repair; first route -43.7 ps (pass 6: -485.6 ps, TNS -679.9 ns) | `make tile-groute`, commit aa310dc (miss) |
 | Top clock tree, placed | tiles within 30 ps of the mean | +13.4 ps at SS, +2.7 ps at FF; mean insertion 781 ps | `make top-cts`, commit 8bb371f |
 | Tile registers against the top's mean, routed (review R7) | within 30 ps at SS and FF | tile means -46.4 to +87.0 ps at SS (5 of 8 tiles over) and -33.5 to +42.2 ps at FF (2 over) | `make top-port-skew`, top database of commit 2b5b555 (miss) |
-| Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed from there, 25,832 after a 48 min check in incremental mode; not finished, its database kept after each pass | `make tile-route THREADS=14` at commit 9fbc640, then with `ROUTE_RESUME=1` at commit 5ee61ba (miss) |
+| Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); stopped at its time bound, its database kept for the next resume | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1 ROUTE_MINUTES=270` at commit f11d027 (miss) |
+| Tile global route, full route after the hold repair (trial) | no overflow, timing met | 0 overflow; setup -164.8 ps (TNS -62.0 ns), hold -23.0 ps; M6 at 64% of its adjusted capacity against 91% after the stage's incremental route | the tile's global route stage with that one change, in a copy of the tree at commit 5cffe9e, one thread (trial, not in the flow) |
 | Top global route | no overflow | 61 tracks in 59 gcells at the south end of the spine; setup -424.8 ps (pass 4: 68 tracks, -596.3 ps) | `make top-groute`, commit 5fcbc44 (miss) |
 | Top detailed route | no violation | 47 after ten router passes, all in the inner channel of tile row 0's banks (pass 4: 17) | `make top-route`, commit 5fcbc44 (miss) |
 | Top final timing, flow report from its SPEF | no violation | setup -504.4 ps at SS, hold -177.7 ps (pass 4: -646.0 and -186.4 ps) | `make top-final`, commit 5fcbc44 (miss) |
@@ -79,19 +81,25 @@ commits and runs named in each row; the run records are in `runs/`.
   the router's first pass took 56.8 minutes on 14 threads (34.6 GB) and left
   82,656 violations, 44,880 of them on M4 to M6, where the resistance-aware
   global route had moved the wire and where the grid's straps and via
-  stacks are; pass 3 had 52,445 after its first pass. The second pass took
-  91.4 minutes and left 23,435. The route stage writes the database after every
-  pass (`build/csl_tile/route_snapshots`) and `make tile-route
-  ROUTE_RESUME=1` goes on from the newest. A resume from the second pass
-  spent its first pass (48 minutes) checking the route again in the
-  router's incremental mode and counted 25,832 violations; the passes that
-  repair violations come after it. The first run's third pass was killed
-  by the kernel's out-of-memory killer when the landing checks ran beside
-  it, and the resumed route was stopped at the landing in its second pass.
-  The tile's global
-  route uses 70 to 90% of the adjusted capacity almost everywhere (run
-  record *Tile back end*, pass 7), so a wider tile may be needed if the
-  route does not converge.
+  stacks are; its second pass left 23,435. The route stage writes the
+  database after every pass (`build/csl_tile/route_snapshots`), and `make
+  tile-route ROUTE_RESUME=1` goes on from the newest. The router keeps no
+  violation markers in the database, and its own schedule spends three
+  incremental passes of about 45 minutes on a routed database before it
+  repairs, so the resume now steps the router itself: one incremental pass
+  counts the violations, then the repair rows of the router's schedule run
+  from where the last run stopped, within `ROUTE_MINUTES`. In this
+  session that took the route from 25,832 to 339 violations in rows 3 to 9
+  (run record *Tile back end*, The route resumed by steps); the next resume
+  starts at row 10 from `drt_step.odb`, after another incremental pass.
+- The global route that pass 7's detailed route rests on has M6 at 91% and
+  M5 at 75% of their adjusted capacity, because the incremental route after
+  the hold repair rerouted 37,328 nets one at a time with the resistance
+  weighting. A full route in its place kept the first route's balance (M6
+  at 64%) and timed better (-164.8 ps against -194.9 ps, hold -23.0 ps
+  against -48.0 ps) in a trial; it is the change for the tile's next
+  rebuild and is not in the flow, since it would start the present route
+  again.
 - The tile's timing ECO (`flow/tile/eco.tcl`) has not run on a routed pass
   7. Tried on pass 7's global route, its setup repair crashed OpenROAD in
   the buffer-removal move, which the ECO now leaves out; without it, setup
@@ -187,7 +195,7 @@ counts as signed off.
 |---|---|
 | `make ci` | the landing checks: testbench, mutants and coverage at both levels, the tile flow through placement with its floorplan check, and `signoff run --early` on both levels |
 | `make tile-place`, `make top-place` | one level through placement; every stage reruns only when the content of its inputs changes |
-| `make tile-route`, `make top-route` | scan, clock tree, global and detailed routing (the tile's route takes longer than a session; `TILE_ROUTE_ITERATIONS` caps it and `ROUTE_RESUME=1` resumes it from its last pass) |
+| `make tile-route`, `make top-route` | scan, clock tree, global and detailed routing (the tile's route takes longer than a session; `TILE_ROUTE_ITERATIONS` caps it and `ROUTE_RESUME=1` resumes it from its last database, within `ROUTE_MINUTES`) |
 | `make top-eco` | timing ECO on the routed top (not in the chain to the final database yet) |
 | `make flat`, `make top-checks` | flat timing of the die; scan shift through every chain, port-register skew and the SLVT share |
 | `make signoff` | every level to GDS, then `signoff run`, flat timing, port-register skew, the SLVT share and the reset simulation (not yet run through) |
