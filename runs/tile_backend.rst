@@ -471,6 +471,45 @@ wrote ``drt_step.odb`` with row 10 as the next; the incremental pass of
 the next resume counts its violations again. The route held 896,133 um of
 wire.
 
+Pass 7: the ECO's repairs on the route after row 9
+---------------------------------------------------
+
+The ECO's repairs (``flow/tile/eco.tcl`` up to its reroute) ran at eight
+threads on a copy of ``drt_step.odb`` placed as ``8_route.odb`` in a copy
+of the tree at commit f11d027, on the wires extracted from it (6.5
+minutes, 3.5 GB); its route was not run. A second trial also kept the
+first mending's delay cells out of the second setup repair
+(``set_dont_touch``):
+
+=====================================================  ===========  ===========  ===========
+Step                                                   Setup WNS    Setup TNS    Hold WNS
+=====================================================  ===========  ===========  ===========
+routed, extracted                                      -183.7 ps    -257.2 ns    -37.4 ps
+design rule repair                                     -183.7 ps    -204.7 ns    -37.4 ps
+setup repair                                           -28.0 ps     -5.0 ns      -52.0 ps
+hold repair and mending (428 delay cells)              -105.7 ps    -22.2 ns     -13.2 ps
+second setup repair                                    -28.0 ps     -1.9 ns      -52.0 ps
+second setup repair, mending cells kept                -87.0 ps     -5.9 ns      -52.0 ps
+second mending (second trial, 296 delay cells)         -105.8 ps    -23.4 ns     -10.3 ps
+=====================================================  ===========  ===========  ===========
+
+Setup repair alone takes the routed tile to -28.0 ps; the worst path left
+is ``disp_ready`` to the dispatch skid register, whose 410 ps input
+budget leaves the tile 316 ps. Hold and setup then trade on one group of
+paths, the ``id_data`` inputs to the footprint register: the mending puts
+an HB4xp67 (103 to 108 ps at the slow corner, against the 72 ps that the
+mending's setup guard assumes) on each, the second setup repair brings
+the hold miss back to -52.0 ps with or without those cells kept, and the
+second mending then adds a second delay cell to paths that had one
+(``id_data[450]``: two HB4xp67, -105.8 ps). Which cells the second setup
+repair changed on the hold paths was not traced. The footprint
+register's clock arrives 62 ps before the tile's mean at the slow corner
+and 43 ps after it at the fast corner (405.7 ps against 467.7 ps, and
+263.2 ps against 220.5 ps), so its branch of the tree squeezes the
+``id_data`` window from both sides. Its balance across the corners and a
+mending guard with the delay cells' slow-corner delay are the next ECO
+changes; neither is in the flow.
+
 Pass 7: the global route after hold repair, full or incremental
 ----------------------------------------------------------------
 

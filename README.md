@@ -100,12 +100,19 @@ commits and runs named in each row; the run records are in `runs/`.
   against -48.0 ps) in a trial; it is the change for the tile's next
   rebuild and is not in the flow, since it would start the present route
   again.
-- The tile's timing ECO (`flow/tile/eco.tcl`) has not run on a routed pass
-  7. Tried on pass 7's global route, its setup repair crashed OpenROAD in
-  the buffer-removal move, which the ECO now leaves out; without it, setup
-  went from -123.7 ps to 0.0 ps by threshold swaps alone, and after hold
-  mending a second setup repair restricted to swaps and sizing won back the
-  43.6 ps that the delay cells took.
+- The tile's timing ECO (`flow/tile/eco.tcl`) has not run through on a
+  routed pass 7; its route is now stepped like the resumed route. Its
+  repairs, tried on the route after row 9 with extracted wires, took setup
+  from -183.7 ps to -28.0 ps (the worst path left is `disp_ready` to the
+  dispatch skid register). Hold mending then cost setup again (-105.7 ps
+  at -13.2 ps hold), and the second setup repair brought hold back to
+  -52.0 ps, on the `id_data` inputs to the footprint register: that
+  register's clock arrives 62 ps before the tile's mean at the slow corner
+  and 43 ps after it at the fast corner, and the mending's HB4xp67 takes
+  103 to 108 ps at the slow corner against the 72 ps its setup guard
+  assumes (run record *Tile back end*, The ECO's repairs on the route
+  after row 9). Setup repair at global route crashed OpenROAD in its
+  buffer-removal move, which the ECO leaves out.
 - The tile starts at 44% utilization, not the planned 54%, because at 54% it
   grew to 72% and did not route. The miss is listed in `signoff/pending`,
   and the CI floorplan check reports it as a listed miss. The tile is 2.7
