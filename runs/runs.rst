@@ -24,7 +24,9 @@ then rows 3 to 9 of the router's schedule, each with the router's count
 after it. Runs 55 and 56 are trials of the tile's global route stage with
 one change each (a star on the commit): the route after the hold repair
 incremental without the resistance weighting (55), and a full
-resistance-aware route (56).
+resistance-aware route (56). Run 57 resumed from run 54 and stopped with
+DRT-1231 half-way through its incremental pass; its DRC figure is the
+count at 30% of that pass.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
@@ -85,6 +87,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 54   tile        f11d027   row 9       --         --          --      --         339     79,107      tile_backend
 55   tile        5cffe9e*  groute A    -757.1     -594.1      -68.8   0          --      79,107      tile_backend
 56   tile        5cffe9e*  groute C    -164.8     -62.0       -23.0   0          --      79,107      tile_backend
+57   tile        f11d027   step incr   --         --          --      --         1472    79,107      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

@@ -471,6 +471,25 @@ wrote ``drt_step.odb`` with row 10 as the next; the incremental pass of
 the next resume counts its violations again. The route held 896,133 um of
 wire.
 
+That next resume (``ROUTE_MINUTES=48``, the same commit, the machine
+otherwise idle) stopped after 23 minutes, half-way through its incremental
+pass, on an error of the router::
+
+  Completing 30% with 1472 violations.
+  [ERROR DRT-1231] Pin u_recompact.g_buffer\[2\].g_position\[5\].entry\[21\]$_DFF_P_/SE does not have access point
+  [ERROR DRT-1231] Pin u_recompact.g_buffer\[7\].g_position\[4\].entry\[53\]$_DFF_P_/SE does not have access point
+  Error: route.tcl, 57 DRT-1231
+
+Both pins are scan enables of wave-buffer flip-flops, on nets that the
+repair rows had routed; read back from ``drt_step.odb``, the router found
+no way into them. ``drt_step.odb`` was left as it was (the stage writes it
+only at the bound). The kit's notes give the cure seen on an ECO: destroy
+the wires of the nets named and route again. The resume does not do that
+yet, so the route cannot go on from ``drt_step.odb`` until it does. The
+incremental pass itself counted 1,472 violations in its first 30% of
+workers, against the 339 left by row 9, and took about as long per worker
+as the one at 25,832 (10% in 4.8 minutes both times).
+
 Pass 7: the ECO's repairs on the route after row 9
 ---------------------------------------------------
 

@@ -23,7 +23,9 @@ cell padding and resistance-aware routing (pass 7, commit aa310dc) reached
 82,656 and 23,435 violations in the router's first two passes, the route
 stage, resumed and stepped straight into the router's repair passes
 (commit f11d027), took it to 339 violations after row 9 of the router's
-schedule, where it stopped at its time bound; it is not finished. The tile's whole `signoff run` gives SIGNOFF OPEN.
+schedule, where it stopped at its time bound; it is not finished, and a
+resume from there stopped on a router error (DRT-1231, pins without access
+points) that the resume does not handle yet. The tile's whole `signoff run` gives SIGNOFF OPEN.
 The top's whole `signoff run` has not been recorded: on pass 4 its DRC ran
 out of memory on the grid's via violations, and LVS alone did too. On pass 5
 (new grid) DRC ran to its end alone; the checks were run in groups of their
@@ -54,7 +56,7 @@ commits and runs named in each row; the run records are in `runs/`.
 | Tile global route, present grid, padding and resistance-aware routing | no overflow, timing met | 0 overflow; setup -194.9 ps (TNS -99.4 ns), hold -48.0 ps after design rule and hold repair; first route -43.7 ps (pass 6: -485.6 ps, TNS -679.9 ns) | `make tile-groute`, commit aa310dc (miss) |
 | Top clock tree, placed | tiles within 30 ps of the mean | +13.4 ps at SS, +2.7 ps at FF; mean insertion 781 ps | `make top-cts`, commit 8bb371f |
 | Tile registers against the top's mean, routed (review R7) | within 30 ps at SS and FF | tile means -46.4 to +87.0 ps at SS (5 of 8 tiles over) and -33.5 to +42.2 ps at FF (2 over) | `make top-port-skew`, top database of commit 2b5b555 (miss) |
-| Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); stopped at its time bound, its database kept for the next resume | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1 ROUTE_MINUTES=270` at commit f11d027 (miss) |
+| Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); stopped at its time bound, its database kept; a resume from it stopped with DRT-1231 half-way through its incremental pass (1,472 counted at 30%) | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1 ROUTE_MINUTES=270` at commit f11d027 (miss) |
 | Tile global route, full route after the hold repair (trial) | no overflow, timing met | 0 overflow; setup -164.8 ps (TNS -62.0 ns), hold -23.0 ps; M6 at 64% of its adjusted capacity against 91% after the stage's incremental route | the tile's global route stage with that one change, in a copy of the tree at commit 5cffe9e, one thread (trial, not in the flow) |
 | Top global route | no overflow | 61 tracks in 59 gcells at the south end of the spine; setup -424.8 ps (pass 4: 68 tracks, -596.3 ps) | `make top-groute`, commit 5fcbc44 (miss) |
 | Top detailed route | no violation | 47 after ten router passes, all in the inner channel of tile row 0's banks (pass 4: 17) | `make top-route`, commit 5fcbc44 (miss) |
@@ -68,7 +70,7 @@ commits and runs named in each row; the run records are in `runs/`.
 | Tile DRC, LVS | clean | 341 violations of 13 rules; 2,024 shorts traced, on the route stopped after its first pass (52,445 router violations) | `signoff run` in full, tile database of commit 58d2ad1 (miss) |
 | Tile `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 19 checks pass (function, coverage, mutants, gate simulation, equivalence, structure, crossings, power, grid, placement, sdc and others); routing, IR, DRC, LVS, slack, clocks and electrical fail and are listed in `signoff/pending` | `signoff run signoff/csl_tile.toml --record`, commit 635ce36 on the tile database of commit 58d2ad1 |
 | Top `signoff run` | SIGNOFF PASS | whole run not recorded. Pass 5, in runs of its own: DRC ran to its end (36 min, 7.9 GB; 18 rules fail, 12,193 of the markers in the grid's V6 arrays, since respaced), IR 2.28% and 2.12%, setup -504.4 ps at SS and hold -177.7 ps at FF, port-register skew 193.1 ps, 918 slew and 32 capacitance violations; parasitics, corners, exceptions, constraints and sdc pass. Pass 4 (function, coverage, mutants, gate simulation 20 of 20, equivalence, structure, crossings, placement, grid, power, macros pass; LVS stopped at 40 GB) | pass 5: top database of commit 5fcbc44; pass 4: commits e747b82 and 716b9f2 on the top database of commit 2b5b555; each miss in `signoff/pending` |
-| Landing checks | `make ci` passes | pass in 13 min 51 s on a clean clone with an empty home, coverage and the new tile bench included, its first minutes beside the tile's route; later commits change documents only | `.ci/run`, commit 5ee61ba |
+| Landing checks | `make ci` passes | pass in 12 min 56 s (776 s) on a clean clone with an empty home, coverage and the tile bench included; later commits change documents only | `.ci/run`, commit f11d027 |
 
 ## Open items
 
@@ -90,8 +92,12 @@ commits and runs named in each row; the run records are in `runs/`.
   counts the violations, then the repair rows of the router's schedule run
   from where the last run stopped, within `ROUTE_MINUTES`. In this
   session that took the route from 25,832 to 339 violations in rows 3 to 9
-  (run record *Tile back end*, The route resumed by steps); the next resume
-  starts at row 10 from `drt_step.odb`, after another incremental pass.
+  (run record *Tile back end*, The route resumed by steps). The next resume
+  from that database (`drt_step.odb`, row 10) stopped half-way through its
+  incremental pass with DRT-1231: two wave-buffer flip-flops' scan-enable
+  pins had no access point for the router. The resume must first destroy
+  the wires of such nets and route them again, as the kit's notes give for
+  an ECO; until it does, the route cannot go on from `drt_step.odb`.
 - The global route that pass 7's detailed route rests on has M6 at 91% and
   M5 at 75% of their adjusted capacity, because the incremental route after
   the hold repair rerouted 37,328 nets one at a time with the resistance
