@@ -6,7 +6,7 @@ set failures {}
 puts "check_vt: $level, $database"
 
 # Count the logic cells of each flavour and their area in a block. Taps
-# and fill carry no function and are counted apart, and the area of the
+# and fill (decap cells too) carry no function and are counted apart, and the area of the
 # tiles and macros is kept to take from the core.
 proc count_cells {block} {
   set counts {R 0 L 0 SL 0 taps 0 fill 0 area 0.0 tap_area 0.0 block_area 0.0}
@@ -23,7 +23,7 @@ proc count_cells {block} {
       if {$width > 0 && $height > 0} {
         dict set counts block_area [expr {[dict get $counts block_area] + $width * double($height)}]
       }
-    } elseif {[string match FILLER* $name]} {
+    } elseif {[string match FILLER* $name] || [string match DECAP* $name]} {
       dict incr counts fill
     } elseif {[string match TAPCELL* $name]} {
       dict incr counts taps

@@ -10,10 +10,15 @@ set block [ord::get_db_block]
 puts "finish: reading $out/8_route.odb"
 
 # Fill every free site of every row with fill of each flavour in use, so
-# that every threshold implant stays continuous; the taps stay where they are
+# that every threshold implant stays continuous; the taps stay where they are.
+# The decap cells come first, as in the platform's own fill list: the top's
+# free rows took 1,535,854 fill cells of one or two sites in pass 5, and
+# signoff's LVS, which traces every cell's supply pins, ran out of memory on
+# them. Decap cells draw M1 only inside their outline, and the top routes on
+# M2 and above.
 set fillers {}
 foreach flavour $vt_flavours {
-  foreach name {FILLER FILLERxp5} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fillers ${name}_ASAP7_75t_$flavour
   }
 }
@@ -65,7 +70,7 @@ set cell_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
-  if {[string match FILLER* [$master getName]]} {
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
     dict incr counts fill
   } elseif {[string match TAPCELL* [$master getName]]} {
     dict incr counts taps
