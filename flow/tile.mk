@@ -83,12 +83,12 @@ tile-groute: $(TILE_DIR)/7_groute.odb $(TILE_DIR)/reports/groute_congestion.png
 # (counted from 0; 64 is the router's own limit). The first pass takes 40 to
 # 50 minutes and a peak of over 30 GB, so the tile routes alone.
 TILE_ROUTE_ITERATIONS ?= 64
-$(TILE_DIR)/8_route.sha: $(TILE_DIR)/7_groute.odb flow/tile/route.tcl flow/tile/route_resume.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
+$(TILE_DIR)/8_route.sha: $(TILE_DIR)/7_groute.odb flow/tile/route.tcl flow/tile/route_resume.tcl flow/tile/route_stage.sh $(TILE_LOAD) $(TILE_SDC) tile-always
 	@mkdir -p $(TILE_DIR)/logs
 	@{ sha256sum $(filter-out tile-always,$^); echo "ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(TILE_DIR)/8_route.odb: $(TILE_DIR)/8_route.sha
-	$(call tile_run,8_route,ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) $(TILE_OPENROAD) flow/tile/route.tcl)
+	$(call tile_run,8_route,ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) flow/tile/route_stage.sh)
 tile-route: tile-groute $(TILE_DIR)/8_route.odb
 
 # Timing ECO on the routed tile: setup, then hold with margin. It is not in

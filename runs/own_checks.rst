@@ -49,6 +49,10 @@ Tile route, ``ROUTE_RESUME=1``     a snapshot whose global route checksum differ
                                                                                    build/csl_tile/7_groute.odb``, exit 1
 Tile route, ``ROUTE_RESUME=1``     ``drt_step.next`` holding ``x``, then ``70``    ``route: .../drt_step.next holds no schedule
                                    beside a ``drt_step.odb``                       row``, both times, before the router starts
+Tile route, ``ROUTE_RESUME=1``     ``drt_noaccess.txt`` naming ``u_nothing/SE``    ``route: .../drt_noaccess.txt names
+                                   (the two pins of the last resume's DRT-1231     u_nothing/SE, which is no pin of the tile``;
+                                   found and their nets' wires destroyed, on a     the two real pins: ``wires of net18574``
+                                   copy of ``drt_step.odb`` loaded by hand)        and ``net18717`` destroyed
 Tile bench, issue reference        survivor 23 by hand: the lane sum of slot 2     ``ERROR id_read is 0, the issue rule gives 1``,
                                    with bit 1 held at 1                            9 of 10 seeds fail, seeds 1 and 2 among them
 ``csl_list.sby``, take             the list taken one cycle after the grant        ``failed assertion ... csl_list_check.sv:166``

@@ -12,6 +12,15 @@
 # taken again, would overrun the bound; the route then goes to the snapshot
 # folder (drt_step.odb, with the next row in drt_step.next) and the stage
 # stops with an error, so that no 8_route.odb is written from it.
+#
+# Read back from a snapshot, the router can find no access point on a pin
+# whose net it had routed (DRT-1231), and a pass stops on the first such
+# pin. A pass that stops so still writes the route it has made to
+# drt_step.odb, with its own row as the next, and the stage's script
+# (flow/tile/route_stage.sh) lists the pins in drt_noaccess.txt and runs
+# the stage again. Before routing, the wires of those pins' nets are
+# destroyed, so that the router routes them afresh from their guides, as the
+# kit's notes give for an ECO's route.
 
 # Rows 3 to 64 of the router's schedule: worker size in gcells, offset,
 # maze passes, DRC, marker and fixed-shape costs as multiples of the router's
@@ -67,6 +76,58 @@ proc route_step {label size offset maze drc marker fixed decay mode guide} {
   return $took
 }
 
+# Destroy the wires of the nets of the pins listed in drt_noaccess.txt, as
+# the router names them (instance/pin); returns the number of nets
+proc clear_unreachable_pins {block snapshots} {
+  set list $snapshots/drt_noaccess.txt
+  if {![file exists $list]} {
+    return 0
+  }
+  set file [open $list]
+  set names [lsort -unique [split [string trim [read $file]] "\n"]]
+  close $file
+  set nets {}
+  foreach name $names {
+    set name [string trim $name]
+    if {$name eq ""} {
+      continue
+    }
+    set cut [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$cut < 1 || $inst eq "NULL"} {
+      error "route: $list names $name, which is no pin of the tile"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "route: $list names $name, which is no connected pin of the tile"
+    }
+    set net [$iterm getNet]
+    if {[lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "route: wires of [$net getName] destroyed for a pin without access"
+  }
+  return [llength $nets]
+}
+
+# Write the route and the next row to the snapshot folder, the last
+# drt_step.odb kept as drt_step_prev.odb
+proc save_step {snapshots next} {
+  if {[file exists $snapshots/drt_step.odb]} {
+    file rename -force $snapshots/drt_step.odb $snapshots/drt_step_prev.odb
+  }
+  write_db $snapshots/drt_step.odb
+  set file [open $snapshots/drt_step.next w]
+  puts $file $next
+  close $file
+}
+
 proc resume_route {snapshots start report} {
   set first 3
   if {[file tail $start] eq "drt_step.odb"} {
@@ -87,9 +148,12 @@ proc resume_route {snapshots start report} {
   }
   set began [clock seconds]
 
+  clear_unreachable_pins [ord::get_db_block] $snapshots
   detailed_route -single_step_dr -output_drc $report -verbose 1
   # The incremental pass that finds the violations: row 0's worker layout
-  set took [route_step "incremental check" 7 0 3 1 0 1 0.950 3 1]
+  if {[catch {route_step "incremental check" 7 0 3 1 0 1 0.950 3 1} took]} {
+    stop_on_error $snapshots $first $took
+  }
 
   set next $first
   set stopped 0
@@ -105,18 +169,33 @@ proc resume_route {snapshots start report} {
       break
     }
     lassign $row_args size offset maze drc marker fixed decay mode
-    set took [route_step "row $row" $size $offset $maze $drc $marker $fixed \
-      $decay $mode 0]
+    if {[catch {route_step "row $row" $size $offset $maze $drc $marker $fixed \
+      $decay $mode 0} took]} {
+      stop_on_error $snapshots $row $took
+    }
     set next [expr {$row + 1}]
   }
   drt::step_end
   set violations [detailed_route_num_drvs]
   if {$stopped && $violations > 0} {
-    write_db $snapshots/drt_step.odb
-    set file [open $snapshots/drt_step.next w]
-    puts $file $next
-    close $file
+    save_step $snapshots $next
+    # The nets listed were routed again since
+    file delete $snapshots/drt_noaccess.txt
     error "route: stopped at the time bound with $violations violations;\
       resume from row $next with ROUTE_RESUME=1"
   }
+  file delete $snapshots/drt_noaccess.txt
+}
+
+# A pass that stopped on a pin without access point: keep what the router
+# has routed, with the stopped pass's row as the next, and stop. Any other
+# error stops the stage as it is.
+proc stop_on_error {snapshots row message} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  drt::step_end
+  save_step $snapshots $row
+  error "route: DRT-1231 in the pass of row $row; its route is in\
+    $snapshots/drt_step.odb, to resume from row $row once the pins' nets are cleared"
 }

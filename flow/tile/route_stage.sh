@@ -1,0 +1,36 @@
+#!/bin/bash
+# Tile detailed route stage: runs flow/tile/route.tcl. A resumed route
+# (ROUTE_RESUME=1) whose pass stops with DRT-1231, a pin without an access
+# point, has saved its route to route_snapshots/drt_step.odb; the pins that
+# the router named are then added to route_snapshots/drt_noaccess.txt and
+# the route runs again within what is left of ROUTE_MINUTES, at most three
+# times in all. Any other failure stops the stage.
+set -u
+snapshots=build/csl_tile/route_snapshots
+began=$(date +%s)
+log=$(mktemp)
+trap 'rm -f "$log"' EXIT
+for attempt in 1 2 3; do
+  openroad -no_init -exit flow/tile/route.tcl 2>&1 | tee "$log"
+  status=${PIPESTATUS[0]}
+  if [ "$status" -eq 0 ]; then
+    exit 0
+  fi
+  pins=$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' "$log" | awk '{print $3}')
+  if [ "${ROUTE_RESUME:-0}" != 1 ] || [ -z "$pins" ] \
+     || ! grep -q '^Error: .*route: DRT-1231 in the pass of row' "$log"; then
+    exit "$status"
+  fi
+  echo "$pins" >> "$snapshots/drt_noaccess.txt"
+  echo "route_stage: attempt $attempt stopped on DRT-1231 at $(echo "$pins" | wc -l) pins, listed in $snapshots/drt_noaccess.txt"
+  if [ -n "${ROUTE_MINUTES:-}" ]; then
+    left=$(( ROUTE_MINUTES - ($(date +%s) - began) / 60 ))
+    if [ "$left" -le 0 ]; then
+      echo "route_stage: no time left of ROUTE_MINUTES=$ROUTE_MINUTES"
+      exit 1
+    fi
+    export ROUTE_MINUTES=$left
+  fi
+done
+echo "route_stage: three attempts stopped on DRT-1231"
+exit 1
