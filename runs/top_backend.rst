@@ -475,6 +475,47 @@ Signoff's timing of pass 5, in a run of its own::
   electrical: 918 pins over the slew limit and 32 over capacitance at SS
   PASS parasitics, corners, exceptions, constrained, sdc
 
+Pass 5 refilled: signoff's LVS with decap cells as fill
+--------------------------------------------------------
+
+Signoff's LVS of the top ran out of memory on pass 4 (40 GB in 17
+minutes), when the top held 1,535,854 fill cells of one or two sites. The
+top's fill stage now puts decap cells first, from DECAPx10 down, as the
+platform's own fill list does (commit 3e220a0). That stage and the GDS
+were run by hand on pass 5's routed database (``flow/top/finish.tcl`` of
+commit 3e220a0 and ``flow/top/gds.py`` with the arguments of ``make
+top-gds``, in the copy of the tree that built pass 5)::
+
+  [INFO DPL-0001] Placed 183374 filler instances.
+  finish: done, 41423 cells (5193.4 um2), 22388 taps, 183374 fill, die 716.6 x 424.1 um,
+          setup WNS -504.4 ps, TNS -602580.1 ps, hold WNS -177.7 ps
+  gds: done, build/csl_top/final.gds, 297 cells, black boxes fakeram7_64x256, fakeram_32x46, 0 without layout
+
+Signoff's LVS alone on that GDS (``signoff run signoff/csl_top.toml -j 2
+--only lvs``), with a script that sampled the machine's free memory every
+20 seconds and stopped the run under 6 GB:
+
+=====================  ==============================================
+Time from start        Resident memory of the run
+=====================  ==============================================
+0 to 7 min             up to 4 GB (database export, routing shapes)
+7 to 15 min            14 to 17 GB
+15 to 16 min           37 GB, then 43 GB; stopped with 0 GB free
+=====================  ==============================================
+
+One eighth of the fill changed neither the size nor the time of the step
+that fills the memory, so the fill is not its cause. The step runs inside
+signoff's own process after its export and routing-shape scripts have
+ended, and it wrote no folder of its own before it was stopped. The top's
+GDS holds the tile's GDS eight times, and the tile has had no run in
+which drc and lvs passed, which signoff asks of a macro of the project's
+own before it takes the macro's layout as right (signoff's help, *decks*);
+whether a tile with such a run would be traced more cheaply at the top
+was not tried. The global route of a top rebuilt with the grid of commit
+b4cc8b1 and the new fill was started beside this run and was stopped
+after 14 minutes of its global route, to give the machine to the tile's
+route; nothing was measured on it.
+
 Where the drop at the tiles sits
 --------------------------------
 
