@@ -72,6 +72,12 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 # mending names its cells alike, so the cells of an earlier one are renamed
 # first.
 source flow/tile/hold.tcl
+
+# Guard the mending with each delay cell's slower edge at the slow corner
+# (fall, 0.72 fF, 10 ps). The rising-edge figures of the global route stage
+# let HB4xp67 (103 to 108 ps on the routed tile) onto paths with too little
+# setup slack.
+set hold_cells {HB4xp67 100 HB3xp67 74 HB2xp67 51 HB1xp67 30}
 proc rename_mended {prefix} {
   set block [ord::get_db_block]
   foreach object [concat [$block getInsts] [$block getNets]] {
