@@ -1,26 +1,4 @@
-# Resuming a stopped detailed route of the tile
-#
-# The router keeps no violation markers in the database, and on a database
-# that already has routes its own schedule runs its first three passes in
-# incremental mode, each of which rechecks every worker (48 minutes a pass on
-# the tile). Here the router is stepped from this script instead: one
-# incremental pass finds the violations, then the repair passes follow the
-# router's own schedule (OpenROAD's FlexDR strategy table, rows 3 to 64) from
-# the row where the last run stopped.
-#
-# ROUTE_MINUTES bounds the run. A pass is not begun when the one before it,
-# taken again, would overrun the bound; the route then goes to the snapshot
-# folder (drt_step.odb, with the next row in drt_step.next) and the stage
-# stops with an error, so that no 8_route.odb is written from it.
-#
-# Read back from a snapshot, the router can find no access point on a pin
-# whose net it had routed (DRT-1231), and a pass stops on the first such
-# pin. A pass that stops so still writes the route it has made to
-# drt_step.odb, with its own row as the next, and the stage's script
-# (flow/tile/route_stage.sh) lists the pins in drt_noaccess.txt and runs
-# the stage again. Before routing, the wires of those pins' nets are
-# destroyed, so that the router routes them afresh from their guides, as the
-# kit's notes give for an ECO's route.
+# Resumed detailed route of the tile
 
 # Rows 3 to 64 of the router's schedule: worker size in gcells, offset,
 # maze passes, DRC, marker and fixed-shape costs as multiples of the router's
@@ -128,6 +106,21 @@ proc save_step {snapshots next} {
   close $file
 }
 
+# The router keeps no violation markers in the database, and on a routed
+# database its own schedule spends three incremental passes of about 45
+# minutes each before it repairs. Here it is stepped instead: one
+# incremental pass counts the violations, then the repair rows follow from
+# the row where the last run stopped. ROUTE_MINUTES bounds the run; at the
+# bound the route goes to drt_step.odb with the next row in drt_step.next,
+# and the stage stops without an 8_route.odb.
+#
+# Read back from a snapshot, the router can find no access point on a pin
+# whose net it had routed (DRT-1231). A repair row that meets one goes on
+# with the next row. The incremental pass cannot be cut short that way, so
+# it saves its route and stops, and flow/tile/route_stage.sh lists the
+# pins in drt_noaccess.txt and runs the stage again; the wires of those
+# pins' nets are destroyed first so that the router routes them afresh, as
+# the kit's notes give for an ECO's route.
 proc resume_route {snapshots start report} {
   set first 3
   if {[file tail $start] eq "drt_step.odb"} {
@@ -157,6 +150,7 @@ proc resume_route {snapshots start report} {
 
   set next $first
   set stopped 0
+  set unreached 0
   foreach {row row_args} [route_schedule] {
     if {$row < $first} {
       continue
@@ -169,9 +163,18 @@ proc resume_route {snapshots start report} {
       break
     }
     lassign $row_args size offset maze drc marker fixed decay mode
+    set row_began [clock seconds]
     if {[catch {route_step "row $row" $size $offset $maze $drc $marker $fixed \
       $decay $mode 0} took]} {
-      stop_on_error $snapshots $row $took
+      # A repair row that stops on a pin without access point leaves its
+      # later workers to the next row, whose workers are laid out
+      # differently; the router's state is that of its last whole batch
+      if {![string match *DRT-1231* $took] || [incr unreached] > 4} {
+        stop_on_error $snapshots $row $took
+      }
+      set took [expr {[clock seconds] - $row_began}]
+      puts [format "route: row %d stopped on DRT-1231 after %.1f min, %d violations; on to the next row" \
+        $row [expr {$took / 60.0}] [detailed_route_num_drvs]]
     }
     set next [expr {$row + 1}]
   }

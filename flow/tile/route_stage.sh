@@ -1,15 +1,14 @@
 #!/bin/bash
-# Tile detailed route stage: runs flow/tile/route.tcl. A resumed route
-# (ROUTE_RESUME=1) whose pass stops with DRT-1231, a pin without an access
-# point, has saved its route to route_snapshots/drt_step.odb; the pins that
-# the router named are then added to route_snapshots/drt_noaccess.txt and
-# the route runs again within what is left of ROUTE_MINUTES, at most three
-# times in all. Any other failure stops the stage.
+# Tile detailed route stage
 set -u
 snapshots=build/csl_tile/route_snapshots
 began=$(date +%s)
 log=$(mktemp)
 trap 'rm -f "$log"' EXIT
+
+# A resumed incremental pass that stops on a pin without access point
+# (DRT-1231) has saved its route; list the pins, whose nets the next
+# attempt reroutes, and go on within what is left of ROUTE_MINUTES
 for attempt in 1 2 3; do
   openroad -no_init -exit flow/tile/route.tcl 2>&1 | tee "$log"
   status=${PIPESTATUS[0]}
@@ -23,6 +22,8 @@ for attempt in 1 2 3; do
   fi
   echo "$pins" >> "$snapshots/drt_noaccess.txt"
   echo "route_stage: attempt $attempt stopped on DRT-1231 at $(echo "$pins" | wc -l) pins, listed in $snapshots/drt_noaccess.txt"
+
+  # Hand the next attempt what is left of the time bound
   if [ -n "${ROUTE_MINUTES:-}" ]; then
     left=$(( ROUTE_MINUTES - ($(date +%s) - began) / 60 ))
     if [ "$left" -le 0 ]; then
