@@ -51,15 +51,20 @@ formal:
 	@status=0; \
 	for task in take reread; do \
 	  echo "formal: list macro, $$task"; \
-	  sby -f formal/csl_list.sby -d build/formal/list_$$task $$task || status=1; \
+	  sby -j 1 -f formal/csl_list.sby -d build/formal/list_$$task $$task || status=1; \
 	done; \
-	echo "formal: tile wave storage"; \
-	sby -f formal/csl_tile.sby -d build/formal/tile_prove prove || status=1; \
+	for task in count facts prove; do \
+	  echo "formal: tile, $$task"; \
+	  sby -j 1 -f formal/csl_tile.sby -d build/formal/tile_$$task $$task || status=1; \
+	done; \
+	echo "formal: wave queue and buffer states"; \
+	sby -j 1 -f formal/csl_recompact.sby -d build/formal/recompact_queue queue || status=1; \
 	exit $$status
 
 # the tile's wave storage checks over the first cycles after reset only
 formal-bounded:
 	sby -f formal/csl_tile.sby -d build/formal/tile_bounded bounded
+	sby -f formal/csl_recompact.sby -d build/formal/recompact_bounded bounded
 
 # four-state reset simulation: no control output unknown after reset
 .PHONY: reset-x

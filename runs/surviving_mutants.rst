@@ -15,10 +15,10 @@ No.    Level  Mutant                                                Answer
 =====  =====  ====================================================  ==========================================
 23     tile   lane sum of slot 2 in the issue rule, bit 1 stuck at  caught by the new tile bench
               1, so that an issue comes a cycle late
-6      tile   clock of buffer 0, position 7 inverted at its gate    open: proof did not finish, bounded only
-105    tile   ``arrive[11]`` of the closing-order queue stuck at 1  open: proof did not finish, bounded only
-93     top    ``arrive[11]`` stuck at 0 in tile 3                   open: same property as 105
-17     top    list macro of column 1 written on every access        open: proof did not finish
+6      tile   clock of buffer 0, position 7 inverted at its gate    open: proved if the pool assertion holds
+105    tile   ``arrive[11]`` of the closing-order queue stuck at 1  open: proved if the pool assertion holds
+93     top    ``arrive[11]`` stuck at 0 in tile 3                   open: proved if the pool assertion holds
+17     top    list macro of column 1 written on every access        open: induction undecided
 100    top    list macro enable stuck at 1                          proved equivalent
 =====  =====  ====================================================  ==========================================
 
@@ -100,10 +100,11 @@ list macro checks the accesses at its pins.
     SBY  9:50:50 [build/formal/list_take] summary: successful proof by k-induction.
     SBY  9:50:50 [build/formal/list_take] DONE (PASS, rc=0)
 
-- Task ``reread`` (survivor 17): every read finds a word written since the
-  last read of its address, so the word that the mutant overwrites at a read
-  is written again before it is read. PDR ran for 20 minutes to frame 154
-  and was stopped without a result. The property is not proved.
+- Task ``reread`` (survivor 17), then run by PDR: every read finds a word
+  written since the last read of its address, so the word that the mutant
+  overwrites at a read is written again before it is read. PDR ran for 20
+  minutes to frame 154 and was stopped without a result. The property is
+  not proved.
 
 ``formal/csl_tile.sby`` holds the whole tile with free inputs. The script
 cuts the match stage's counts free, and the harness keeps them within 0 to
@@ -126,10 +127,117 @@ a zero-delay simulation), and the pool assertion of ``csl_recompact``.
     SBY  9:28:46 [build/formal/tile_bounded] engine_0: 23 + : Var =   73195. Cla =   249720. ...  286.74 sec
     SBY  9:28:46 [build/formal/tile_bounded] DONE (PASS, rc=0)
 
+Inductive invariants
+--------------------
+
+Runs: ``sby -j 1`` on each task below, one solver at a time under a 4 GB
+memory limit, in a build folder outside the checkout.
+
+The property checked for survivors 105 and 93 was too weak for 93. With
+``arrive[11]`` stuck at 0, a wave that arrives at place 11 in a cycle in
+which the queue also moves goes to place 10 as the stale entry 11. The
+queue then still holds eleven waves, so a queue held below twelve does not
+make 93 harmless. The property that covers both mutants is that no wave
+ever arrives at place 11, which needs twelve closed waves at once with one
+of them just taken by the dispatch. ``arrive[11]`` is then constant 0, and
+with the queue below twelve, entry 11 is never read.
+
+The queue and staging properties now have their own harness,
+``formal/csl_recompact_check.sv`` in ``formal/csl_recompact.sby``, around
+``csl_recompact``, ``csl_dispatch`` and the quad former, with the match
+counts, pass ends and ``disp_ready`` free. It takes three facts of the tile
+as assumptions, and the tile harness checks each of them as an assertion:
+at most four quads per slot (task ``count``), no two pass ends in three
+consecutive appends (task ``facts``), and a pool candidate for every buffer
+taken (the assertion in ``csl_recompact``, task ``prove``). The invariants
+say that every buffer in use is the open wave of one slot, a queue entry or
+the wave held by the dispatch, with ``buffers_used`` counting exactly those,
+that the candidate and spare lists hold distinct free buffers as a prefix,
+how the look-ahead registers follow the wave pointers, and what the queue
+can hold in the two cycles after the dispatch was idle.
+
+The list harness gained the slot invariants: each slot index of a tile is
+free, being filled, or in the fill order between ``done_pointer`` and
+``fill_pointer``, the slots from ``release_pointer`` on hold a word written
+since their last read, ``unfinished`` counts the released slots per pair,
+the pin registers of the macro carry the write of the burst that opened or
+the read of the slot released a cycle before, and the fill's ready
+registers allow a first beat only while the tile has a free slot in an
+available pair. Writing them showed that the harness let ``work_ready``
+fall without a transfer, which no tile does. The fill can then offer a
+first beat to a tile whose release is granted in the same cycle, and the
+slot that it opens may not be free. The harness now assumes that a tile
+holds ``work_ready`` until it takes a descriptor or is reset, and task
+``facts`` proves this of ``csl_tile``.
+
+=========================================  ==================================================
+Task                                       Result
+=========================================  ==================================================
+``csl_tile.sby`` ``count``                 proved, k-induction depth 2, 2 s
+``csl_tile.sby`` ``facts``                 proved, k-induction depth 4, 2 s
+``csl_recompact.sby`` ``queue``            proved, k-induction depth 1, 4 min 14 s
+``csl_list.sby`` ``take``                  proved again, k-induction depth 6, under 1 s
+``csl_list.sby`` ``reread``                undecided, induction depth 1 stopped at 1200 s
+``csl_list.sby`` ``reread_pdr``            undecided, stopped by hand at frame 222 after 5 min
+``csl_tile.sby`` ``prove``                 not run again, so the pool assertion stays open
+``csl_recompact.sby`` ``bounded``          no failure in 9 steps, stopped in step 10
+=========================================  ==================================================
+
+::
+
+  SBY 21:22:03 [tile_count] summary: successful proof by k-induction.
+  SBY 21:22:03 [tile_count] DONE (PASS, rc=0)
+  SBY 21:23:25 [tile_facts] summary: successful proof by k-induction.
+  SBY 21:23:25 [tile_facts] DONE (PASS, rc=0)
+  SBY 21:32:15 [recompact_queue] summary: successful proof by k-induction.
+  SBY 21:32:15 [recompact_queue] DONE (PASS, rc=0)
+  SBY 21:15:38 [list_reread_induction] summary: engine_0 (smtbmc yices) returned pass for basecase
+  SBY 21:15:38 [list_reread_induction] DONE (TIMEOUT, rc=8)
+
+The queue task proves, for every reachable state of the harness, that the
+queue holds at most eleven waves, that no wave arrives at place 11 and
+that the dispatch never stages a buffer in a cycle in which it is written.
+This would make survivors 105 and 93 equivalent to the design, and
+survivor 6 harmless, whose gate writes its position half a cycle early.
+The proof rests on the pool assertion, which the tile harness checks in
+task ``prove`` and which is not proved. It needs the issue rule's
+reservations written as invariants, and those have not been written.
+Until then the three survivors stay open.
+
+The list task, run under its earlier name ``reread_induction`` with the
+same options, passes its base case and then spends its 20 minutes on the
+one induction step. The same step with Z3 was stopped after 400 s, and PDR
+on the strengthened property (task ``reread_pdr``) was still adding frames
+when it was stopped. A bounded check of the same harness from reset finds
+no failing assertion in 40 cycles (19 s), which covers a whole burst, its
+release and the read of its list. The task ``take`` was run again because
+its harness now also assumes the held ``work_ready``. Depth 1
+induction fails within a second whenever an invariant is missing. Every
+such failure while the invariants were written came from a missing
+invariant or from the harness itself (the ``work_ready`` point above),
+none from the design. The queue task behaved the same way until the
+invariants on the recent history of the queue were added.
+
+Each new task was seen to fail on a damaged copy:
+
+=============================  ===============================================  ==========================
+Task                           Damage                                           Result
+=============================  ===============================================  ==========================
+``count``                      bound lowered to three quads                     FAIL in the base case
+``facts``                      ``work_ready`` cleared in the cycle after it     FAIL at step 5 from reset
+                               rises
+``reread``                     release requested with no closed fill waiting    FAIL in the base case
+``bounded`` (recompact)        queue bound lowered to three waves               FAIL at step 6
+=============================  ===============================================  ==========================
+
 Open
 ----
 
-Survivors 6, 105, 93 and 17 remain. Their properties are written and seen
-to fail when damaged, but neither PDR run finished. A proof by induction
-needs invariants of the slot order and the fill's choice at the top, and of
-the issue rule's reservations at the tile, which have not been written.
+Survivors 6, 105, 93 and 17 remain open. For 6, 105 and 93 the one step
+left is the pool assertion of ``csl_recompact`` in the whole tile. It
+needs invariants of the issue rule's reservations, which relate the
+buffers in use, the worst case of every footprint issued and not yet
+appended, and the buffers on the candidate list. For 17 the invariants
+are written and hold for 40 cycles from reset, but the induction step did
+not finish in 20 minutes with Yices, and PDR did not converge either. The tile's ``prove``
+task and the top's mutant check were not run again.
