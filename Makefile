@@ -53,7 +53,7 @@ formal:
 	  echo "formal: list macro, $$task"; \
 	  sby -j 1 -f formal/csl_list.sby -d build/formal/list_$$task $$task || status=1; \
 	done; \
-	for task in count facts prove; do \
+	for task in count facts pool prove; do \
 	  echo "formal: tile, $$task"; \
 	  sby -j 1 -f formal/csl_tile.sby -d build/formal/tile_$$task $$task || status=1; \
 	done; \

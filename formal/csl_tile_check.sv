@@ -94,7 +94,17 @@ module csl_tile_check
     end
   end
 
+`endif
+
+  // Facts of the issue order are checked by task facts and taken as given
+  // by task pool.
 `ifdef FACTS_CHECK
+`define TILE_FACT assert
+`elsif POOL_CHECK
+`define TILE_FACT assume
+`endif
+
+`ifdef TILE_FACT
   // No three consecutive appends hold two pass ends, which the queue proof
   // takes as given. Issued footprints carry consecutive numbers, so a
   // window of six stages holds one number 15 at most.
@@ -127,7 +137,7 @@ module csl_tile_check
 
   always_comb begin
     if (settle == 3'd4 && ready_waiting) begin
-      assert (work_ready);
+      `TILE_FACT (work_ready);
     end
   end
 
@@ -141,42 +151,378 @@ module csl_tile_check
 
   always_comb begin
     if (settle == 3'd4) begin
-      assert ($countones({u_tile.match_valid & u_tile.match_last, u_tile.former_last, former_last_before}) <= 1);
+      `TILE_FACT ($countones({u_tile.match_valid & u_tile.match_last, u_tile.former_last, former_last_before}) <= 1);
 
       // last flags against the numbers
       if (u_tile.id_read) begin
-        assert (u_tile.u_issue.id_last == (u_tile.id_addr[3:0] == 4'd15));
+        `TILE_FACT (u_tile.u_issue.id_last == (u_tile.id_addr[3:0] == 4'd15));
       end
       if (u_tile.read_valid) begin
-        assert (u_tile.read_last == (u_tile.read_number == 4'd15));
+        `TILE_FACT (u_tile.read_last == (u_tile.read_number == 4'd15));
       end
       if (u_tile.footprint_valid) begin
-        assert (u_tile.footprint_last == (u_tile.footprint_number == 4'd15));
+        `TILE_FACT (u_tile.footprint_last == (u_tile.footprint_number == 4'd15));
       end
       if (u_tile.match_valid) begin
-        assert (u_tile.match_last == (u_tile.match_number == 4'd15));
+        `TILE_FACT (u_tile.match_last == (u_tile.match_number == 4'd15));
       end
       if (u_tile.former_last) begin
-        assert (former_valid && former_number == 4'd15);
+        `TILE_FACT (former_valid && former_number == 4'd15);
       end
       if (former_last_before) begin
-        assert (before_number == 4'd15);
-        assert (before_valid || !(u_tile.former_last || u_tile.match_valid));
+        `TILE_FACT (before_number == 4'd15);
+        `TILE_FACT (before_valid || !(u_tile.former_last || u_tile.match_valid));
       end
 
       // consecutive numbers between neighbouring valid stages
       for (int j = 0; j < 6; j++) begin
         for (int k = j + 1; k < 6; k++) begin
           if (stage_valid[j] && stage_valid[k] && (stage_valid & 6'(((1 << k) - 1) & ~((2 << j) - 1))) == '0) begin
-            assert (stage_number[k] == stage_number[j] + 4'd1);
+            `TILE_FACT (stage_number[k] == stage_number[j] + 4'd1);
           end
         end
         if (stage_valid[j] && (stage_valid >> (j + 1)) == '0) begin
-          assert (u_tile.u_issue.footprint == stage_number[j] + 4'd1);
+          `TILE_FACT (u_tile.u_issue.footprint == stage_number[j] + 4'd1);
         end
       end
     end
   end
+`endif
+
+`ifdef POOL_CHECK
+  // Invariants for the pool assertion of csl_recompact. The buffer states
+  // are those of the queue proof in csl_recompact_check, and the issue
+  // rule's reservations follow them.
+  logic settled;
+
+  assign settled = settle >= 3'd3 && u_tile.reset_n;
+
+  // start-up count against the reset
+  always_comb begin
+    assert (settle <= 3'd4);
+    if (settle == 3'd0) begin
+      assert (!u_tile.u_recompact.reset_seen);
+    end
+    if (settle == 3'd1 || settle == 3'd2) begin
+      assert (!u_tile.reset_n);
+    end
+  end
+
+  // release of the cycle before
+  logic [WAVE_BUFFERS-1:0] released_before;
+
+  always_ff @(posedge clk) begin
+    if (!u_tile.reset_n) begin
+      released_before <= '0;
+    end else begin
+      released_before <= u_tile.release_valid ? u_tile.release_buffer : '0;
+    end
+  end
+
+  // The cycle after the first reset holds the reset state. The facts of
+  // the issue order are assumed only from the cycle after it.
+  always_comb begin
+    if (settle == 3'd3) begin
+      assert (u_tile.u_issue.planned_used == '0);
+      assert (u_tile.u_issue.planned_lanes == '0);
+      assert (u_tile.u_issue.counted_worst == '0);
+      assert (!u_tile.u_issue.counted_after);
+      assert (u_tile.u_issue.entry_valid == '0);
+      assert (!u_tile.id_read && !u_tile.read_valid && !u_tile.footprint_valid && !u_tile.match_valid);
+      assert (!u_tile.former_last && u_tile.match_count == '0 && u_tile.former_count == '0);
+      assert (u_tile.buffers_used == '0 && u_tile.wave_fill == '0 && released_before == '0);
+    end
+  end
+
+  // buffers listed, open, queued and held
+  logic [WAVE_BUFFERS-1:0] listed;
+  logic [WAVE_BUFFERS-1:0] open_wave;
+  logic [WAVE_BUFFERS-1:0] queued;
+  logic [WAVE_BUFFERS-1:0] held;
+  logic [3:0]              open_count;
+  logic                    held_count;
+
+  assign held_count = u_tile.u_dispatch.select_valid && !u_tile.u_recompact.popped;
+  assign held = held_count ? u_tile.u_dispatch.select_buffer : '0;
+
+  always_comb begin
+    listed = '0;
+    open_wave = '0;
+    open_count = '0;
+    queued = '0;
+    for (int r = 0; r < MATERIALS; r++) begin
+      listed = listed | u_tile.u_recompact.candidate[r] | u_tile.u_recompact.spare[r];
+    end
+    for (int s = 0; s < MATERIALS; s++) begin
+      if (u_tile.wave_fill[s] != 3'd0) begin
+        open_wave = open_wave | u_tile.u_recompact.first_buffer[s];
+        open_count = open_count + 4'd1;
+      end
+    end
+    for (int i = 0; i < WAVE_BUFFERS; i++) begin
+      for (int b = 0; b < WAVE_BUFFERS; b++) begin
+        if (4'(i) < u_tile.u_recompact.queue_size && u_tile.u_recompact.queue_entry_buffer[i] == 4'(b)) begin
+          queued[b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // candidate and spare lists
+  logic [2*MATERIALS-1:0][WAVE_BUFFERS-1:0] list_entry;
+
+  for (genvar r = 0; r < MATERIALS; r++) begin : g_list
+    assign list_entry[r] = u_tile.u_recompact.candidate[r];
+    assign list_entry[MATERIALS+r] = u_tile.u_recompact.spare[r];
+
+    always_comb begin
+      if (settled) begin
+        assert ($countones(u_tile.u_recompact.candidate[r]) <= 1);
+        assert ($countones(u_tile.u_recompact.spare[r]) <= 1);
+      end
+    end
+
+    // valid entries form a prefix
+    if (r + 1 < MATERIALS) begin : g_prefix
+      always_comb begin
+        if (settled && u_tile.u_recompact.candidate[r] == '0) begin
+          assert (u_tile.u_recompact.candidate[r+1] == '0);
+        end
+        if (settled && u_tile.u_recompact.spare[r] == '0) begin
+          assert (u_tile.u_recompact.spare[r+1] == '0);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (settled) begin
+      for (int i = 0; i < 2 * MATERIALS; i++) begin
+        for (int j = i + 1; j < 2 * MATERIALS; j++) begin
+          assert ((list_entry[i] & list_entry[j]) == '0);
+        end
+      end
+      assert ((listed & ~u_tile.u_recompact.free) == '0);
+      assert ((released_before & (listed | ~u_tile.u_recompact.free)) == '0);
+    end
+  end
+
+  // buffers taken and open waves
+  for (genvar s = 0; s < MATERIALS; s++) begin : g_slot
+    always_comb begin
+      if (settled) begin
+        assert ($countones(u_tile.u_recompact.new_buffer[s]) <= 1);
+        assert ((u_tile.u_recompact.new_buffer[s] != '0) == u_tile.u_recompact.needs_buffer[s]);
+        if (u_tile.u_recompact.needs_buffer[s]) begin
+          assert (u_tile.u_recompact.new_buffer[s] ==
+                  u_tile.u_recompact.candidate[$countones(u_tile.u_recompact.needs_buffer & MATERIALS'((1 << s) - 1))]);
+        end
+        if (u_tile.wave_fill[s] != 3'd0) begin
+          assert ($countones(u_tile.u_recompact.first_buffer[s]) == 1);
+          assert ((u_tile.u_recompact.first_buffer[s] & u_tile.u_recompact.free) == '0);
+        end else begin
+          assert (u_tile.u_recompact.first_buffer[s] == u_tile.u_recompact.new_buffer[s]);
+        end
+        for (int t = s + 1; t < MATERIALS; t++) begin
+          assert ((u_tile.u_recompact.new_buffer[s] & u_tile.u_recompact.new_buffer[t]) == '0);
+          if (u_tile.wave_fill[s] != 3'd0 && u_tile.wave_fill[t] != 3'd0) begin
+            assert ((u_tile.u_recompact.first_buffer[s] & u_tile.u_recompact.first_buffer[t]) == '0);
+          end
+        end
+      end
+    end
+  end
+
+  // waves in the queue and the wave held by the dispatch
+  always_comb begin
+    if (settled) begin
+      for (int i = 0; i < WAVE_BUFFERS; i++) begin
+        if (4'(i) < u_tile.u_recompact.queue_size) begin
+          assert (u_tile.u_recompact.queue_entry_buffer[i] < 4'(WAVE_BUFFERS));
+          for (int j = i + 1; j < WAVE_BUFFERS; j++) begin
+            if (4'(j) < u_tile.u_recompact.queue_size) begin
+              assert (u_tile.u_recompact.queue_entry_buffer[i] != u_tile.u_recompact.queue_entry_buffer[j]);
+            end
+          end
+        end
+      end
+      assert ((queued & u_tile.u_recompact.free) == '0);
+      assert ((queued & open_wave) == '0);
+      if (u_tile.u_dispatch.select_valid) begin
+        assert ($countones(u_tile.u_dispatch.select_buffer) == 1);
+        assert ((u_tile.u_dispatch.select_buffer & u_tile.u_recompact.free) == '0);
+      end
+      if (u_tile.u_recompact.popped) begin
+        assert (u_tile.u_dispatch.select_valid);
+        assert (u_tile.u_dispatch.select_beat == 2'd0);
+        assert (u_tile.u_recompact.queue_size != 4'd0);
+        assert (u_tile.u_dispatch.select_buffer == WAVE_BUFFERS'(1) << u_tile.u_recompact.queue_entry_buffer[0]);
+      end
+      assert ((held & (queued | open_wave)) == '0);
+      assert (u_tile.buffers_used == u_tile.u_recompact.queue_size + 4'(held_count) + open_count);
+      assert (u_tile.buffers_used + 4'($countones(u_tile.u_recompact.free)) == 4'(WAVE_BUFFERS));
+    end
+  end
+
+  // look-ahead registers against the wave pointers
+  for (genvar s = 0; s < MATERIALS; s++) begin : g_pointer
+    logic [2:0] end_low;
+    logic       full;
+    logic       closing;
+
+    assign end_low = u_tile.u_recompact.wave_end[s][2:0];
+    assign full = u_tile.u_recompact.push_valid[2*s];
+    assign closing = u_tile.u_recompact.push_valid[2*s+1];
+
+    always_comb begin
+      if (settled) begin
+        assert (u_tile.u_recompact.wave_end[s] == 4'(u_tile.wave_fill[s]) + 4'(u_tile.former_count[s]));
+        if (full) begin
+          assert (end_low <= 3'd3);
+          assert (4'(u_tile.wave_fill[s]) >= 4'd4 + 4'(end_low));
+          assert (u_tile.u_recompact.spill[s] == (end_low != 3'd0));
+          assert (u_tile.u_recompact.needs_buffer[s] == (end_low != 3'd0));
+        end else begin
+          assert (end_low >= u_tile.wave_fill[s]);
+          assert (end_low - u_tile.wave_fill[s] <= 3'd4);
+          assert (!u_tile.u_recompact.spill[s]);
+          assert (u_tile.u_recompact.needs_buffer[s] ==
+                  (end_low != u_tile.wave_fill[s] && u_tile.wave_fill[s] == 3'd0));
+        end
+        assert (closing == (u_tile.former_last && end_low != 3'd0));
+      end
+    end
+  end
+
+  always_comb begin
+    if (settled) begin
+      assert (u_tile.u_recompact.pushes == 3'($countones(u_tile.u_recompact.push_valid)));
+      assert (u_tile.u_recompact.taken == 2'($countones(u_tile.u_recompact.needs_buffer)));
+      for (int p = 0; p < 2 * MATERIALS; p++) begin
+        assert (u_tile.u_recompact.push_offset[p] ==
+                3'($countones(u_tile.u_recompact.push_valid & (2 * MATERIALS)'((1 << p) - 1))));
+      end
+    end
+  end
+
+  // counts and pass ends along the pipeline
+  always_comb begin
+    if (settled) begin
+      for (int s = 0; s < MATERIALS; s++) begin
+        assert (u_tile.match_count[s] <= 3'd4);
+        assert (u_tile.former_count[s] <= 3'd4);
+        if (!u_tile.match_valid) begin
+          assert (u_tile.match_count[s] == 3'd0);
+        end
+      end
+      assert (u_tile.u_issue.after_former == u_tile.former_last);
+      assert (u_tile.u_issue.after_match == (u_tile.former_last | (u_tile.match_valid & u_tile.match_last)));
+      assert (u_tile.u_issue.after_footprint ==
+              (u_tile.u_issue.after_match | (u_tile.footprint_valid & u_tile.footprint_last)));
+      assert (u_tile.u_issue.after_read == (u_tile.u_issue.after_footprint | (u_tile.read_valid & u_tile.read_last)));
+    end
+  end
+
+  // Reservations of the issue rule per slot, in buffers beyond the open
+  // wave. need covers the footprints issued and not yet appended,
+  // with_candidate adds the candidate of this cycle, and corrected is the
+  // issue decision's sum from the cycle before with the exact count of the
+  // footprint in the match stage.
+  logic [MATERIALS-1:0][2:0] need;
+  logic [MATERIALS-1:0][2:0] with_candidate;
+  logic [MATERIALS-1:0][2:0] corrected;
+  logic [MATERIALS-1:0][2:0] need_before;
+  logic [MATERIALS-1:0]      taken_before;
+
+  always_comb begin
+    for (int s = 0; s < MATERIALS; s++) begin
+      logic [5:0] same_lanes;
+      logic [5:0] next_lanes;
+      logic [5:0] same_candidate;
+      logic [5:0] next_candidate;
+      logic       candidate_next;
+      logic [5:0] planned_same;
+      logic [5:0] planned_next;
+      logic [5:0] excess;
+
+      same_lanes = ((u_tile.wave_fill[s] == 3'd0) ? 6'd7 : 6'(u_tile.wave_fill[s] - 3'd1))
+                 + 6'(u_tile.former_count[s])
+                 + (u_tile.u_issue.after_former ? 6'd0 : 6'(u_tile.match_count[s]))
+                 + {1'b0, 3'($countones({u_tile.footprint_valid & u_tile.footprint_active[s] & ~u_tile.u_issue.after_match,
+                                         u_tile.read_valid & u_tile.read_active[s] & ~u_tile.u_issue.after_footprint,
+                                         u_tile.id_read & u_tile.u_issue.id_active[s] & ~u_tile.u_issue.after_read})),
+                    2'b00};
+      next_lanes = 6'd7
+                 + (u_tile.u_issue.after_former ? 6'(u_tile.match_count[s]) : 6'd0)
+                 + {1'b0, 3'($countones({u_tile.footprint_valid & u_tile.footprint_active[s] & u_tile.u_issue.after_match,
+                                         u_tile.read_valid & u_tile.read_active[s] & u_tile.u_issue.after_footprint,
+                                         u_tile.id_read & u_tile.u_issue.id_active[s] & u_tile.u_issue.after_read})),
+                    2'b00};
+      candidate_next = u_tile.u_issue.after_id;
+      same_candidate = same_lanes + ((u_tile.u_issue.pass_active[s] && !candidate_next) ? 6'd4 : 6'd0);
+      next_candidate = next_lanes + ((u_tile.u_issue.pass_active[s] && candidate_next) ? 6'd4 : 6'd0);
+      need[s] = 3'(same_lanes[5:3]) + 3'(next_lanes[5:3]);
+      with_candidate[s] = 3'(same_candidate[5:3]) + 3'(next_candidate[5:3]);
+
+      excess = u_tile.u_issue.counted_worst[s] ? 6'd4 - 6'(u_tile.match_count[s]) : 6'd0;
+      planned_same = u_tile.u_issue.planned_lanes[u_tile.id_read][s][0]
+                   - (u_tile.u_issue.counted_after ? 6'd0 : excess);
+      planned_next = u_tile.u_issue.planned_lanes[u_tile.id_read][s][1]
+                   - (u_tile.u_issue.counted_after ? excess : 6'd0);
+      corrected[s] = 3'(planned_same[5:3]) + 3'(planned_next[5:3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!u_tile.reset_n) begin
+      need_before <= '0;
+      taken_before <= '0;
+    end else begin
+      need_before <= u_tile.u_issue.issue ? with_candidate : need;
+      taken_before <= u_tile.u_recompact.needs_buffer;
+    end
+  end
+
+  // sums over the slots
+  logic [5:0] need_before_sum;
+  logic [5:0] taken_sum;
+
+  always_comb begin
+    need_before_sum = '0;
+    for (int s = 0; s < MATERIALS; s++) begin
+      need_before_sum = need_before_sum + 6'(need_before[s]);
+    end
+    taken_sum = 6'($countones(taken_before));
+  end
+
+  always_comb begin
+    if (settled) begin
+      for (int s = 0; s < MATERIALS; s++) begin
+        // the decision's sum is this cycle's reservation
+        assert (corrected[s] == 3'(taken_before[s]) + with_candidate[s]);
+
+        // an append and an exact count only lower the reservation
+        assert (need[s] + 3'(taken_before[s]) <= need_before[s]);
+
+        // the footprints being appended and counted are within it
+        assert (need[s] >= 3'(u_tile.u_recompact.needs_buffer[s]) + 3'(u_tile.u_recompact.needs_next[s]));
+      end
+      assert (u_tile.u_issue.planned_used + 4'(taken_sum) == u_tile.buffers_used);
+
+      // The buffers in use after the last decision and the reservation that
+      // it allowed fit the pool. The buffer released in the cycle before is
+      // not yet on the lists, and no decision before it counted it as free.
+      assert (6'(u_tile.buffers_used) + need_before_sum + 6'($countones(released_before)) <=
+              6'(WAVE_BUFFERS) + taken_sum);
+
+      // The spare list is full, or every free buffer in neither list was
+      // released in the cycle before.
+      assert (u_tile.u_recompact.spares == 2'(MATERIALS) ||
+              (u_tile.u_recompact.others & ~released_before) == '0);
+    end
+  end
+`elsif COUNT_CHECK
+`elsif FACTS_CHECK
 `else
   // The closing-order queue never holds twelve waves, and the dispatch
   // never stages a buffer in a cycle in which one of its quads is written.
@@ -196,7 +542,6 @@ module csl_tile_check
     end
   end
 
-`endif
 `endif
 
 endmodule

@@ -15,9 +15,9 @@ No.    Level  Mutant                                                Answer
 =====  =====  ====================================================  ==========================================
 23     tile   lane sum of slot 2 in the issue rule, bit 1 stuck at  caught by the new tile bench
               1, so that an issue comes a cycle late
-6      tile   clock of buffer 0, position 7 inverted at its gate    open: proved if the pool assertion holds
-105    tile   ``arrive[11]`` of the closing-order queue stuck at 1  open: proved if the pool assertion holds
-93     top    ``arrive[11]`` stuck at 0 in tile 3                   open: proved if the pool assertion holds
+6      tile   clock of buffer 0, position 7 inverted at its gate    open: pool assertion undecided
+105    tile   ``arrive[11]`` of the closing-order queue stuck at 1  open: pool assertion undecided
+93     top    ``arrive[11]`` stuck at 0 in tile 3                   open: pool assertion undecided
 17     top    list macro of column 1 written on every access        open: induction undecided
 100    top    list macro enable stuck at 1                          proved equivalent
 =====  =====  ====================================================  ==========================================
@@ -175,11 +175,12 @@ Task                                       Result
 =========================================  ==================================================
 ``csl_tile.sby`` ``count``                 proved, k-induction depth 2, 2 s
 ``csl_tile.sby`` ``facts``                 proved, k-induction depth 4, 2 s
+``csl_tile.sby`` ``pool``                  undecided, induction depth 1 stopped at 1200 s
 ``csl_recompact.sby`` ``queue``            proved, k-induction depth 1, 4 min 14 s
 ``csl_list.sby`` ``take``                  proved again, k-induction depth 6, under 1 s
 ``csl_list.sby`` ``reread``                undecided, induction depth 1 stopped at 1200 s
 ``csl_list.sby`` ``reread_pdr``            undecided, stopped by hand at frame 222 after 5 min
-``csl_tile.sby`` ``prove``                 not run again, so the pool assertion stays open
+``csl_tile.sby`` ``prove``                 not run again
 ``csl_recompact.sby`` ``bounded``          no failure in 9 steps, stopped in step 10
 =========================================  ==================================================
 
@@ -199,10 +200,9 @@ queue holds at most eleven waves, that no wave arrives at place 11 and
 that the dispatch never stages a buffer in a cycle in which it is written.
 This would make survivors 105 and 93 equivalent to the design, and
 survivor 6 harmless, whose gate writes its position half a cycle early.
-The proof rests on the pool assertion, which the tile harness checks in
-task ``prove`` and which is not proved. It needs the issue rule's
-reservations written as invariants, and those have not been written.
-Until then the three survivors stay open.
+The proof rests on the pool assertion, which task ``pool`` below checks
+in the whole tile and which is not yet proved, so the three survivors stay
+open.
 
 The list task, run under its earlier name ``reread_induction`` with the
 same options, passes its base case and then spends its 20 minutes on the
@@ -228,16 +228,90 @@ Task                           Damage                                           
                                rises
 ``reread``                     release requested with no closed fill waiting    FAIL in the base case
 ``bounded`` (recompact)        queue bound lowered to three waves               FAIL at step 6
+``pool``, bounded from reset   pool lowered to one buffer in the reservation    FAIL at step 7
+                               bound
 =============================  ===============================================  ==========================
+
+Pool reservations
+-----------------
+
+Runs: ``sby -j 1`` on task ``pool`` and on scratch copies of its harness,
+one solver at a time under a 4 GB memory limit, in a build folder outside
+the checkout. Tasks ``count`` and ``facts`` were run again after the
+harness was rearranged around them, and both are still proved at the same
+depths in 2 s.
+
+Task ``pool`` of ``formal/csl_tile.sby`` (harness define ``POOL_CHECK``)
+checks the pool assertion of ``csl_recompact`` in the whole tile. It
+assumes the match counts, which task ``count`` proves, and the facts of
+the issue order, which task ``facts`` proves. Everything else is asserted,
+the buffer states of the queue proof included, so that the task does not
+rest on the queue proof, which itself assumes the pool assertion. ``make
+formal`` runs it after ``count`` and ``facts``.
+
+The reservations are counted per slot in buffers beyond the open wave, in
+the way the issue rule counts them. The footprints in the quad former and
+match stages count exactly, every footprint behind them counts four quads
+if its pass has a material in the slot, and a pass end still in the
+pipeline splits them into the pass of the open wave and the next one. The
+harness asserts that:
+
+- the issue decision's sum, registered a cycle earlier and corrected by
+  the exact count, equals the current reservation with the candidate, plus
+  the buffers taken by the append of the cycle before;
+- an append and an exact count only lower the reservation;
+- the buffers in use after the last decision, the reservation that it
+  allowed and the buffer released in the cycle before fit the twelve
+  buffers, because that buffer is not yet on the lists and no decision
+  before its release counted it as free;
+- the spare list is full, or every free buffer in neither list was
+  released in the cycle before;
+- a slot's reservation covers the buffer that this cycle's append takes
+  and the one that the footprint in the match stage will take.
+
+The last three give the pool assertion a cycle later. The candidate list
+then holds three buffers, or every free buffer except the one just
+released, and either leaves one for each slot that needs one.
+
+The induction step at depth 1 did not finish in 20 minutes. The property
+is not proved, and no counterexample was found::
+
+  SBY 22:49:44 [pool] summary: engine_0 (smtbmc yices) returned pass for basecase
+  SBY 22:49:44 [pool] DONE (TIMEOUT, rc=8)
+
+Two runs on scratch copies of the harness show where the time goes. With
+the buffer states assumed instead of asserted, the reservations and the
+pool assertion are proved by induction at depth 1 in 8 s. That is not a
+proof, because the queue proof assumes the pool assertion in turn. With
+the reservations assumed instead, the buffer states alone were still
+undecided when stopped at 150 s. The same states took 4 min 14 s in the
+smaller harness of the queue proof. Two earlier versions of the
+invariants, which left the decision's sum to the induction at depth 2 and
+3, were stopped at 300 s and 1200 s. Each quick failure on the way came
+from the start-up cycles of the harness, none from the design.
+
+A bounded check of the same harness from reset (smtbmc, Yices, scratch
+copy with mode ``bmc``) finds no failing assertion in steps 0 to 18, and
+was stopped in step 19 at 420 s. The same check with the pool lowered to
+one buffer in the reservation bound fails at step 7, the first issue with
+two materials in its pass. PDR (``abc pdr``) on a scratch copy of the task
+was stopped at its 600 s limit without a result, with 112 of the separate
+assertions proved on their own and the rest still open::
+
+  SBY 22:50:04 [damaged] summary:   failed assertion csl_tile_check._witness_.check_9082 at csl_tile_check.sv:515.7-516.33 step 7
+  SBY 22:50:04 [damaged] DONE (FAIL, rc=2)
+  SBY 23:09:20 [pool_pdr] DONE (TIMEOUT, rc=8)
 
 Open
 ----
 
 Survivors 6, 105, 93 and 17 remain open. For 6, 105 and 93 the one step
-left is the pool assertion of ``csl_recompact`` in the whole tile. It
-needs invariants of the issue rule's reservations, which relate the
-buffers in use, the worst case of every footprint issued and not yet
-appended, and the buffers on the candidate list. For 17 the invariants
-are written and hold for 40 cycles from reset, but the induction step did
-not finish in 20 minutes with Yices, and PDR did not converge either. The tile's ``prove``
-task and the top's mutant check were not run again.
+left is the pool assertion of ``csl_recompact`` in the whole tile. Its
+invariants are written in task ``pool`` and hold for 19 cycles from
+reset, and the reservations alone follow from the buffer states in 8 s.
+The combined induction step did not finish in 20 minutes with Yices, and
+PDR stopped at 10 minutes without a result. Z3 was not tried. For 17 the
+invariants are written and hold for 40 cycles from reset, but the
+induction step did not finish in 20 minutes with Yices, and PDR did not
+converge either. The tile's ``prove`` task and the top's mutant check were
+not run again.
