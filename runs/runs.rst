@@ -26,7 +26,9 @@ one change each (a star on the commit): the route after the hold repair
 incremental without the resistance weighting (55), and a full
 resistance-aware route (56). Run 57 resumed from run 54 and stopped with
 DRT-1231 half-way through its incremental pass; its DRC figure is the
-count at 30% of that pass.
+count at 30% of that pass. Runs 58 and 59 resumed from run 54 with the
+pins of run 57 rerouted, and stopped on DRT-1231 in row 11. Runs 60 to 64
+are one run that resumed from there, ended by its time bound.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
@@ -88,6 +90,13 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 55   tile        5cffe9e*  groute A    -757.1     -594.1      -68.8   0          --      79,107      tile_backend
 56   tile        5cffe9e*  groute C    -164.8     -62.0       -23.0   0          --      79,107      tile_backend
 57   tile        f11d027   step incr   --         --          --      --         1472    79,107      tile_backend
+58   tile        fd15b30   step incr   --         --          --      --         3223    79,107      tile_backend
+59   tile        fd15b30   row 10      --         --          --      --         552     79,107      tile_backend
+60   tile        4640dc9   step incr   --         --          --      --         2351    79,107      tile_backend
+61   tile        4640dc9   row 11      --         --          --      --         432     79,107      tile_backend
+62   tile        4640dc9   row 12      --         --          --      --         189     79,107      tile_backend
+63   tile        4640dc9   row 13      --         --          --      --         91      79,107      tile_backend
+64   tile        4640dc9   row 14      --         --          --      --         32      79,107      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

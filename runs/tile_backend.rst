@@ -490,6 +490,61 @@ incremental pass itself counted 1,472 violations in its first 30% of
 workers, against the 339 left by row 9, and took about as long per worker
 as the one at 25,832 (10% in 4.8 minutes both times).
 
+Pass 7: the route resumed past pins without access points
+----------------------------------------------------------
+
+The resume now meets DRT-1231 in two ways (commits fd15b30 and 4640dc9).
+A repair row that stops on such a pin goes on with the next row in the
+same run, since the router keeps the state of its last whole batch. The
+incremental pass cannot be cut short, so it writes its route to
+``drt_step.odb`` and stops, and ``flow/tile/route_stage.sh`` lists the
+pins in ``drt_noaccess.txt`` and runs the stage again, whose resume first
+destroys the wires of those pins' nets. The two pins of the last resume
+were listed by hand for the first run.
+
+The first run (``make tile-route THREADS=14 ROUTE_RESUME=1
+ROUTE_MINUTES=265``, commit fd15b30) routed past both pins and then met a
+third in row 11, before the in-row handling existed::
+
+  route: wires of net18574 destroyed for a pin without access
+  route: wires of net18717 destroyed for a pin without access
+  route: incremental check, 3223 violations after 43.4 min
+  route: row 10, 552 violations after 49.3 min
+  [ERROR DRT-1231] Pin u_recompact.g_buffer\[6\].g_position\[0\].entry\[80\]$_DFF_P_/SE does not have access point
+  route_stage: attempt 1 stopped on DRT-1231 at 1 pins, listed in build/csl_tile/route_snapshots/drt_noaccess.txt
+
+Its second attempt was stopped five minutes into its incremental pass, and
+the stage was run again at commit 4640dc9 (``ROUTE_MINUTES=160``), with a
+peak of 40.2 GB::
+
+  route: wires of net18574 destroyed for a pin without access
+  route: wires of net18998 destroyed for a pin without access
+  route: wires of net18717 destroyed for a pin without access
+  route: incremental check, 2351 violations after 42.5 min
+  route: row 11, 432 violations after 47.4 min
+  route: row 12, 189 violations after 17.3 min
+  route: row 13, 91 violations after 14.4 min
+  route: row 14, 32 violations after 31.9 min
+  route: stopped at the time bound with 32 violations; resume from row 15 with ROUTE_RESUME=1
+
+No pin stopped a row of this run. Violations left after row 14, with
+896 to 897 mm of wire throughout::
+
+  Viol/Layer          M2     M3     V3     M4     V4     M6
+  CutSpcTbl            0      0      3      0      1      0
+  EOL                  0      0      0      2      0      0
+  Metal Spacing        4      6      0      7      0      1
+  Short                0      2      0      0      0      0
+  eolKeepOut           0      0      0      6      0      0
+
+Every incremental pass on a database read back from a snapshot adds about
+2,000 metal-spacing violations on M1 and M2, where the route had none
+before it was written (after row 9: 339 in the router, 3,223 counted after
+the read, 722 of them on M1 and 2,174 on M2; after row 11's partial pass:
+2,351, 458 and 1,530). The next row clears them, in about 48 minutes. A
+resume therefore spends about an hour and a half before it gains, and the
+cause in the written or the read database has not been found.
+
 Pass 7: the ECO's repairs on the route after row 9
 ---------------------------------------------------
 
@@ -525,9 +580,10 @@ repair changed on the hold paths was not traced. The footprint
 register's clock arrives 62 ps before the tile's mean at the slow corner
 and 43 ps after it at the fast corner (405.7 ps against 467.7 ps, and
 263.2 ps against 220.5 ps), so its branch of the tree squeezes the
-``id_data`` window from both sides. Its balance across the corners and a
-mending guard with the delay cells' slow-corner delay are the next ECO
-changes; neither is in the flow.
+``id_data`` window from both sides. The ECO's mending guard now takes
+each delay cell's slower edge at the slow corner (HB4xp67 at 100 ps,
+commit 1efb548), and the ECO has not run with it. The register's clock
+balance across the corners is not changed.
 
 Pass 7: the global route after hold repair, full or incremental
 ----------------------------------------------------------------
@@ -590,12 +646,13 @@ Pass, stage   Setup WNS   Setup TNS   Hold WNS    Overflow   Cells, util
 7 droute 1    --          --          --          --         23,435 violations
 7 resumed 0   --          --          --          --         25,832 violations
 7 stepped 9   --          --          --          --         339 violations
+7 stepped 14  --          --          --          --         32 violations
 7 groute C    -164.8 ps   -62.0 ns    -23.0 ps    0          79,107 (trial)
 ============  ==========  ==========  ==========  =========  =============
 
 The signoff row is signoff's own timing run on the capped route, with hold
 at the fast corner; the other rows are the flow's reports at the slow
 corner (hold at both corners from the clock tree on). Row *7 stepped 9*
-is the route resumed by steps, after row 9 of the router's schedule; row
-*7 groute C* is the trial with a full route after the hold repair, which
+is the route resumed by steps, after row 9 of the router's schedule, and
+row *7 stepped 14* the same route after row 14; row *7 groute C* is the trial with a full route after the hold repair, which
 is not in the flow.

@@ -21,11 +21,11 @@ the top on that tile's views, last with the grid and routing of commit
 cell padding and resistance-aware routing (pass 7, commit aa310dc) reached
 -194.9 ps at global route. Its detailed route goes on over sessions: after
 82,656 and 23,435 violations in the router's first two passes, the route
-stage, resumed and stepped straight into the router's repair passes
-(commit f11d027), took it to 339 violations after row 9 of the router's
-schedule, where it stopped at its time bound; it is not finished, and a
-resume from there stopped on a router error (DRT-1231, pins without access
-points) that the resume does not handle yet. The tile's whole `signoff run` gives SIGNOFF OPEN.
+stage, resumed and stepped straight into the router's repair passes,
+took it to 339 violations after row 9 of the router's schedule and, once
+the resume handled pins without access points (DRT-1231, commit 4640dc9),
+to 32 after row 14, where it stopped at its time bound. It is not
+finished. The tile's whole `signoff run` gives SIGNOFF OPEN.
 The top's whole `signoff run` has not been recorded: on pass 4 its DRC ran
 out of memory on the grid's via violations, and LVS alone did too. On pass 5
 (new grid) DRC ran to its end alone; the checks were run in groups of their
@@ -56,7 +56,7 @@ commits and runs named in each row; the run records are in `runs/`.
 | Tile global route, present grid, padding and resistance-aware routing | no overflow, timing met | 0 overflow; setup -194.9 ps (TNS -99.4 ns), hold -48.0 ps after design rule and hold repair; first route -43.7 ps (pass 6: -485.6 ps, TNS -679.9 ns) | `make tile-groute`, commit aa310dc (miss) |
 | Top clock tree, placed | tiles within 30 ps of the mean | +13.4 ps at SS, +2.7 ps at FF; mean insertion 781 ps | `make top-cts`, commit 8bb371f |
 | Tile registers against the top's mean, routed (review R7) | within 30 ps at SS and FF | tile means -46.4 to +87.0 ps at SS (5 of 8 tiles over) and -33.5 to +42.2 ps at FF (2 over) | `make top-port-skew`, top database of commit 2b5b555 (miss) |
-| Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); stopped at its time bound, its database kept; a resume from it stopped with DRT-1231 half-way through its incremental pass (1,472 counted at 30%) | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1 ROUTE_MINUTES=270` at commit f11d027 (miss) |
+| Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); resumed again: 3,223 counted, 552 after row 10, stopped by DRT-1231 in row 11; resumed once more: 2,351 counted (42.5 min), then 432, 189, 91 and 32 after rows 11 to 14 (47 to 14 min a row, 40.2 GB peak), stopped at its time bound with its database kept | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1` with `ROUTE_MINUTES` of 270 at commit f11d027, 265 at fd15b30 and 160 at 4640dc9 (miss) |
 | Tile global route, full route after the hold repair (trial) | no overflow, timing met | 0 overflow; setup -164.8 ps (TNS -62.0 ns), hold -23.0 ps; M6 at 64% of its adjusted capacity against 91% after the stage's incremental route | the tile's global route stage with that one change, in a copy of the tree at commit 5cffe9e, one thread (trial, not in the flow) |
 | Top global route | no overflow | 61 tracks in 59 gcells at the south end of the spine; setup -424.8 ps (pass 4: 68 tracks, -596.3 ps) | `make top-groute`, commit 5fcbc44 (miss) |
 | Top detailed route | no violation | 47 after ten router passes, all in the inner channel of tile row 0's banks (pass 4: 17) | `make top-route`, commit 5fcbc44 (miss) |
@@ -88,16 +88,23 @@ commits and runs named in each row; the run records are in `runs/`.
   tile-route ROUTE_RESUME=1` goes on from the newest. The router keeps no
   violation markers in the database, and its own schedule spends three
   incremental passes of about 45 minutes on a routed database before it
-  repairs, so the resume now steps the router itself: one incremental pass
+  repairs, so the resume steps the router itself: one incremental pass
   counts the violations, then the repair rows of the router's schedule run
-  from where the last run stopped, within `ROUTE_MINUTES`. In this
-  session that took the route from 25,832 to 339 violations in rows 3 to 9
-  (run record *Tile back end*, The route resumed by steps). The next resume
-  from that database (`drt_step.odb`, row 10) stopped half-way through its
-  incremental pass with DRT-1231: two wave-buffer flip-flops' scan-enable
-  pins had no access point for the router. The resume must first destroy
-  the wires of such nets and route them again, as the kit's notes give for
-  an ECO; until it does, the route cannot go on from `drt_step.odb`.
+  from where the last run stopped, within `ROUTE_MINUTES`. That took the
+  route from 25,832 to 339 violations in rows 3 to 9, and to 32 in rows 10
+  to 14 (run record *Tile back end*, The route resumed past pins without
+  access points). Read back from a snapshot, the router finds no access
+  point on some wave-buffer flip-flops' scan-enable pins (DRT-1231). A
+  repair row that meets one goes on with the next row; an incremental pass
+  that meets one saves its route, and the stage reroutes those pins' nets
+  and runs again. Every resume first adds about 2,000 M1 and M2 spacing
+  violations in its incremental pass, which the next row clears in about
+  48 minutes, so a resume spends about an hour and a half before it gains.
+  The cause in the written or the read database has not been found. The
+  route after row 14 is `drt_step.odb` with row 15 next. Since the ECO's own
+  route pays the same incremental pass, a route ended from that database
+  with its 32 violations and then the ECO would pay it once for both; that
+  has not been tried.
 - The global route that pass 7's detailed route rests on has M6 at 91% and
   M5 at 75% of their adjusted capacity, because the incremental route after
   the hold repair rerouted 37,328 nets one at a time with the resistance
@@ -117,7 +124,10 @@ commits and runs named in each row; the run records are in `runs/`.
   and 43 ps after it at the fast corner, and the mending's HB4xp67 takes
   103 to 108 ps at the slow corner against the 72 ps its setup guard
   assumes (run record *Tile back end*, The ECO's repairs on the route
-  after row 9). Setup repair at global route crashed OpenROAD in its
+  after row 9). The guard now takes each delay cell's slower edge at the
+  slow corner (commit 1efb548); the ECO has not run with it, and the
+  register's clock balance is not changed. The ECO's route does not yet
+  handle DRT-1231. Setup repair at global route crashed OpenROAD in its
   buffer-removal move, which the ECO leaves out.
 - The tile starts at 44% utilization, not the planned 54%, because at 54% it
   grew to 72% and did not route. The miss is listed in `signoff/pending`,
@@ -164,9 +174,14 @@ commits and runs named in each row; the run records are in `runs/`.
   and at the top's 47 router violations. The V7 cuts under the M8 straps
   break rule V7.M8.AUX.2 with any cut shape tried on a test layout; signoff
   accepts that class as a stock block's. LVS alone reached 40 GB in 17
-  minutes on pass 4 and was stopped, and has not run on pass 5; the top
-  holds 1.5 million fill cells of one or half a site. The whole signoff
-  run of the top has not been recorded in `runs/signoff.csv`.
+  minutes on pass 4 and was stopped. The top's fill now puts decap cells
+  first (commit 3e220a0), which cut pass 5's fill from 1,535,854 cells to
+  183,374, but LVS on that refilled pass 5 rose the same way (43 GB after
+  16 minutes, stopped with no memory left), so the fill is not the cause.
+  The top's GDS holds eight copies of the tile's, and the tile has no run
+  in which drc and lvs passed (run record *Top back end*, Pass 5
+  refilled). The whole signoff run of the top has not been recorded in
+  `runs/signoff.csv`.
 - Four-state reset simulation, coverage, mutants and the function checks
   pass at both levels.
 
@@ -187,9 +202,13 @@ with it).
   proved harmless (`make formal`, task `take`). Four remain open: a
   wave-buffer clock gate's clock inverted, the twelfth entry of the
   closing-order queue (tile, and tile 3 at the top) and the list macro
-  written on every access. Their properties are written in `formal/`, but
-  no PDR run finished in 20 minutes, and the tile's hold only over the
-  first 24 cycles from reset (run record *Surviving mutants*).
+  written on every access. Harnesses with inductive invariants now prove
+  that no wave ever reaches the queue's twelfth place and that the
+  dispatch never stages a buffer while it is written, which answers the
+  first three, but that proof assumes the pool assertion of
+  `csl_recompact`, whose proof in the whole tile (task `pool`) and the
+  list macro's (task `reread`) stay undecided after 20 minutes each. `make
+  formal` therefore still fails (run record *Surviving mutants*).
 - The wave-buffer assertion in `csl_recompact` fires in the four-state
   simulation while the reset pipeline is still unknown, before reset; the
   reset check itself passes.
