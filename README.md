@@ -70,7 +70,7 @@ commits and runs named in each row; the run records are in `runs/`.
 | Tile DRC, LVS | clean | 341 violations of 13 rules; 2,024 shorts traced, on the route stopped after its first pass (52,445 router violations) | `signoff run` in full, tile database of commit 58d2ad1 (miss) |
 | Tile `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 19 checks pass (function, coverage, mutants, gate simulation, equivalence, structure, crossings, power, grid, placement, sdc and others); routing, IR, DRC, LVS, slack, clocks and electrical fail and are listed in `signoff/pending` | `signoff run signoff/csl_tile.toml --record`, commit 635ce36 on the tile database of commit 58d2ad1 |
 | Top `signoff run` | SIGNOFF PASS | whole run not recorded. Pass 5, in runs of its own: DRC ran to its end (36 min, 7.9 GB; 18 rules fail, 12,193 of the markers in the grid's V6 arrays, since respaced), IR 2.28% and 2.12%, setup -504.4 ps at SS and hold -177.7 ps at FF, port-register skew 193.1 ps, 918 slew and 32 capacitance violations; parasitics, corners, exceptions, constraints and sdc pass. Pass 4 (function, coverage, mutants, gate simulation 20 of 20, equivalence, structure, crossings, placement, grid, power, macros pass; LVS stopped at 40 GB) | pass 5: top database of commit 5fcbc44; pass 4: commits e747b82 and 716b9f2 on the top database of commit 2b5b555; each miss in `signoff/pending` |
-| Landing checks | `make ci` passes | pass in 12 min 56 s (776 s) on a clean clone with an empty home, coverage and the tile bench included; later commits change documents only | `.ci/run`, commit f11d027 |
+| Landing checks | `make ci` passes | pass in 14 min 28 s (868 s) on a clean clone with an empty home, coverage and the tile bench included | `.ci/run`, commit 8febd9b |
 
 ## Open items
 
