@@ -91,17 +91,22 @@ $(TILE_DIR)/8_route.odb: $(TILE_DIR)/8_route.sha
 	$(call tile_run,8_route,ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) flow/tile/route_stage.sh)
 tile-route: tile-groute $(TILE_DIR)/8_route.odb
 
-# Timing ECO on the routed tile: setup, then hold with margin. It is not in
-# the chain to the final database while detailed routing ends with
-# violations, since its own routing pass would take as long again.
-$(TILE_DIR)/9_eco.sha: $(TILE_DIR)/8_route.odb flow/tile/eco.tcl flow/tile/hold.tcl flow/tile/route_resume.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
+# Timing ECO on the routed tile: setup, then hold with margin, and the
+# changed cells legalised with their nets' wires removed. The ECO's route
+# then routes them and repairs what the detailed route left, stepped from
+# the first row of the router's schedule, bounded by ROUTE_MINUTES if set.
+$(TILE_DIR)/9_eco_cells.sha: $(TILE_DIR)/8_route.odb flow/tile/eco.tcl flow/tile/mend_hold.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
+	$(tile_checksum)
+$(TILE_DIR)/9_eco_cells.odb: $(TILE_DIR)/9_eco_cells.sha
+	$(call tile_run,9_eco_cells,$(TILE_OPENROAD) flow/tile/eco.tcl)
+$(TILE_DIR)/9_eco.sha: $(TILE_DIR)/9_eco_cells.odb flow/tile/route.tcl flow/tile/route_resume.tcl flow/tile/route_stage.sh $(TILE_LOAD) $(TILE_SDC) tile-always
 	$(tile_checksum)
 $(TILE_DIR)/9_eco.odb: $(TILE_DIR)/9_eco.sha
-	$(call tile_run,9_eco,$(TILE_OPENROAD) flow/tile/eco.tcl)
+	$(call tile_run,9_eco_route,ROUTE_STAGE=eco flow/tile/route_stage.sh)
 tile-eco: $(TILE_DIR)/9_eco.odb
 
 # Fill, the final database, DEF, netlist and parasitics
-$(TILE_DIR)/final.sha: $(TILE_DIR)/8_route.odb flow/tile/finish.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
+$(TILE_DIR)/final.sha: $(TILE_DIR)/9_eco.odb flow/tile/finish.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
 	$(tile_checksum)
 $(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/final.sha
 	$(call tile_run,10_final,$(TILE_OPENROAD) flow/tile/finish.tcl)

@@ -1,4 +1,5 @@
-# Tile timing ECO on the routed database
+# Tile timing ECO on the routed database: the changed cells, placed, with
+# their nets' wires removed and their guides written
 source flow/load.tcl
 set out build/csl_tile
 file mkdir $out/reports
@@ -39,10 +40,39 @@ proc slack_line {} {
 }
 puts "eco: before, [slack_line]"
 
-# Keep every routed cell in place; only the ECO's new and resized cells move
+# Rename the cells of the global route stage's hold mending, since every
+# mending names its cells alike
+proc rename_mended {prefix} {
+  set block [ord::get_db_block]
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string match hold_mend_* $name] && ![$object rename $prefix$name]} {
+      error "eco: cannot rename $name to $prefix$name"
+    }
+  }
+}
+rename_mended groute_
+
+# Keep every routed cell in place; only the ECO's new and resized cells
+# move. The kit's threshold flavours of a cell share its layout but for the
+# implant layer, so a threshold swap keeps its place and its wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} name
+  return $name
+}
+proc connections {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+      dict set pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getId] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [footprint [$inst getMaster]] [connections $inst]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
@@ -50,7 +80,6 @@ foreach inst [$block getInsts] {
 
 # Repair setup, then hold with the margin that flat timing at the top needs
 set_routing_layers -signal M2-M6 -clock M4-M6
-global_route -start_incremental
 
 # Repair slew and capacitance first, with the scan enable free: case
 # analysis holds it in the functional constraints, and repair then skips
@@ -68,26 +97,12 @@ puts "eco: after setup repair, [slack_line]"
 unset_dont_use [get_lib_cells HB*xp67$cell_suffix]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 
-# Mend what hold repair leaves, in one round on the extracted wires. Every
-# mending names its cells alike, so the cells of an earlier one are renamed
-# first.
-source flow/tile/hold.tcl
+# Mend what hold repair leaves, in one round on the extracted wires
+source flow/tile/mend_hold.tcl
 
-# Guard the mending with each delay cell's slower edge at the slow corner
-# (fall, 0.72 fF, 10 ps). The rising-edge figures of the global route stage
-# let HB4xp67 (103 to 108 ps on the routed tile) onto paths with too little
-# setup slack.
+# Delay of each cell at its slower edge at the slow corner (fall, 0.72 fF,
+# 10 ps slew), for the mending's setup guard
 set hold_cells {HB4xp67 100 HB3xp67 74 HB2xp67 51 HB1xp67 30}
-proc rename_mended {prefix} {
-  set block [ord::get_db_block]
-  foreach object [concat [$block getInsts] [$block getNets]] {
-    set name [$object getName]
-    if {[string match hold_mend_* $name] && ![$object rename $prefix$name]} {
-      error "eco: cannot rename $name to $prefix$name"
-    }
-  }
-}
-rename_mended groute_
 set mended [mend_hold 5 1 {}]
 set_dont_use [get_lib_cells HB*xp67$cell_suffix]
 puts "eco: $mended delay cells from hold mending, [slack_line]"
@@ -104,13 +119,43 @@ set mended [mend_hold 5 1 {}]
 set_dont_use [get_lib_cells HB*xp67$cell_suffix]
 puts "eco: $mended delay cells from the second hold mending, [slack_line]"
 
-# Free the changed cells, legalise them and lock the rest again
+# Free the new and resized cells, legalise them and lock the rest again.
+# Reroute every net of a freed cell, and the old and new nets of every pin
+# whose net changed (pin swaps, split loads, delay cells).
 set changed {}
+set touched {}
 foreach inst [$block getInsts] {
-  set id [$inst getId]
-  if {![dict exists $before $id] || [dict get $before $id] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    $inst setPlacementStatus PLACED
+  set name [$inst getName]
+  set now [connections $inst]
+  if {![dict exists $before $name]} {
+    set was {}
+  } else {
+    lassign [dict get $before $name] shape was
+    if {$shape eq [footprint [$inst getMaster]]} {
+      dict for {pin net} $now {
+        if {![dict exists $was $pin] || [dict get $was $pin] ne $net} {
+          dict set touched $net 1
+        }
+      }
+      dict for {pin net} $was {
+        if {![dict exists $now $pin] || [dict get $now $pin] ne $net} {
+          dict set touched $net 1
+        }
+      }
+      continue
+    }
+  }
+  lappend changed $inst
+  $inst setPlacementStatus PLACED
+  foreach net [concat [dict values $now] [dict values $was]] {
+    dict set touched $net 1
+  }
+}
+dict for {name cell} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach net [dict values [lindex $cell 1]] {
+      dict set touched $net 1
+    }
   }
 }
 detailed_placement
@@ -122,51 +167,35 @@ foreach inst [$block getInsts] {
 connect_supply
 puts "eco: [llength $changed] cells added or resized"
 
-# Reroute the nets whose pins changed
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
+# Remove the wires of the touched nets
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
   }
-}
-dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  incr rerouted
 }
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental -resistance_aware
+puts "eco: $rerouted nets rerouted"
 
-# Route the changed nets. The router's own schedule would spend three
-# passes rechecking every worker, since the database has routes; it is
-# stepped instead as in a resumed route (flow/tile/route_resume.tcl): one
-# incremental pass routes what is open, then the repair passes of the
-# router's schedule run until no violation is left.
-source flow/tile/route_resume.tcl
-detailed_route -single_step_dr -output_drc $out/reports/eco_drc.rpt -verbose 1
-route_step "eco: incremental route" 7 0 3 1 0 1 0.950 3 1
-foreach {row row_args} [route_schedule] {
-  if {[detailed_route_num_drvs] == 0} {
-    break
-  }
-  lassign $row_args size offset maze drc marker fixed decay mode
-  route_step "eco: row $row" $size $offset $maze $drc $marker $fixed $decay $mode 0
-}
-drt::step_end
-set violations [detailed_route_num_drvs]
-write_db $out/9_eco.odb
+# Guide every net again with the global route stage's settings. The
+# router's incremental mode spent over 40 minutes in its congestion rounds
+# for 6,634 changed nets and was stopped; the full route takes about 20.
+# The detailed router keeps every wire that is left.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M6 0.2
+global_route -resistance_aware -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $out/reports/eco_congestion.rpt
 
-# Timing after the ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/reports/eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/reports/eco_after.spef
-}
-read_constraints constraints/csl_tile_func.sdc
+# The changed nets are routed by the ECO's route (flow/tile/route.tcl with
+# ROUTE_STAGE=eco), stepped as a resumed route; it also repairs what the
+# detailed route left
+write_db $out/9_eco_cells.odb
 report_checks -path_delay max -group_path_count 20 -digits 1 > $out/reports/eco_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 >> $out/reports/eco_paths.txt
-puts "eco: done, $violations routing violations, [slack_line]"
+puts "eco: done, [slack_line], on the extracted wires with the changed nets estimated"

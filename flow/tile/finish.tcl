@@ -3,12 +3,12 @@ source flow/load.tcl
 set out build/csl_tile
 file mkdir $out/reports
 read_corner slow
-read_db $out/8_route.odb
+read_db $out/9_eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/csl_tile_func.sdc
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
-puts "finish: reading $out/8_route.odb"
+puts "finish: reading $out/9_eco.odb"
 
 # Fill every free site of every row with fill of each flavour in use, so
 # that every threshold implant stays continuous; the taps stay where they are

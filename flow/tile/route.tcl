@@ -1,12 +1,35 @@
-# Tile detailed route
+# Tile detailed route, and the ECO's route of the cells that the timing ECO
+# changed. ROUTE_STAGE=eco routes 9_eco_cells.odb to 9_eco.odb, stepped as a
+# resumed route from its first row; by default the stage routes the global
+# route to 8_route.odb.
 source flow/load.tcl
 set out build/csl_tile
 file mkdir $out/reports
 read_corner slow
+set stage route
+if {[info exists ::env(ROUTE_STAGE)]} {
+  set stage $::env(ROUTE_STAGE)
+}
+switch -- $stage {
+  route {
+    set start $out/7_groute.odb
+    set snapshots $out/route_snapshots
+    set result $out/8_route.odb
+    set report $out/reports/route_drc.rpt
+  }
+  eco {
+    set start $out/9_eco_cells.odb
+    set snapshots $out/eco_snapshots
+    set result $out/9_eco.odb
+    set report $out/reports/eco_drc.rpt
+  }
+  default {
+    error "route: ROUTE_STAGE=$stage is neither route nor eco"
+  }
+}
+
 # A stopped route resumes from its last database with ROUTE_RESUME=1 (see
 # the resume below).
-set snapshots $out/route_snapshots
-set start $out/7_groute.odb
 set routed [lindex [exec sha256sum $start] 0]
 set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME) eq "1"}]
 if {$resume} {
@@ -16,7 +39,7 @@ if {$resume} {
     error "route: ROUTE_RESUME=1 but no snapshot in $snapshots"
   }
 
-  # Resume only from a route of the same global route
+  # Resume only from a route of the same start
   set file [open $snapshots/groute.sha256]
   set from [string trim [read $file]]
   close $file
@@ -45,23 +68,33 @@ set route_arguments {}
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   lappend route_arguments -droute_end_iter $::env(ROUTE_ITERATIONS)
 }
-if {!$resume} {
+source flow/tile/route_resume.tcl
+if {$stage eq "route" && !$resume} {
   # Write the database after each pass of the router, so that a stopped
   # route can resume from there
   set_debug_level DRT snapshot 1
   detailed_route_debug -snapshot_dir $snapshots
-  detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1 {*}$route_arguments
+  detailed_route -output_drc $report -verbose 1 {*}$route_arguments
+  set violations [detailed_route_num_drvs]
+} elseif {[handed_over $snapshots $start]} {
+  # ROUTE_ITERATIONS ends before the snapshot's next row: the snapshot's
+  # route is the stage's, violations and all, for the ECO's route to repair
+  set violations [step_violations $snapshots]
+  puts "route: ROUTE_ITERATIONS=$::env(ROUTE_ITERATIONS) ends before row\
+    [step_row $snapshots]; $start is written as it stands, with $violations"
 } else {
-  source flow/tile/route_resume.tcl
-  resume_route $snapshots $start $out/reports/route_drc.rpt
+  resume_route $snapshots $start $report
+  set violations [detailed_route_num_drvs]
 }
-set violations [detailed_route_num_drvs]
 
 # Antenna rules, where the kit has them. ASAP7 has none and no diode cell,
 # so a violation here stops the flow for a look rather than a repair.
-set antenna_nets [check_antennas -report_file $out/reports/route_antennas.txt]
+set antenna_nets [check_antennas -report_file $out/reports/${stage}_antennas.txt]
 if {$antenna_nets > 0} {
   error "route: $antenna_nets nets break antenna rules"
 }
-write_db $out/8_route.odb
-puts "route: done, $violations violations, $antenna_nets antenna violations"
+write_db $result
+if {[string is integer -strict $violations]} {
+  set violations "$violations violations"
+}
+puts "route: done, $violations, $antenna_nets antenna violations"

@@ -94,8 +94,9 @@ proc clear_unreachable_pins {block snapshots} {
   return [llength $nets]
 }
 
-# Write the route and the next row to the snapshot folder, the last
-# drt_step.odb kept as drt_step_prev.odb
+# Write the route to the snapshot folder, the last drt_step.odb kept as
+# drt_step_prev.odb, and in drt_step.next the next row and the violations
+# that the router counted
 proc save_step {snapshots next} {
   if {[file exists $snapshots/drt_step.odb]} {
     file rename -force $snapshots/drt_step.odb $snapshots/drt_step_prev.odb
@@ -103,7 +104,42 @@ proc save_step {snapshots next} {
   write_db $snapshots/drt_step.odb
   set file [open $snapshots/drt_step.next w]
   puts $file $next
+  puts $file [detailed_route_num_drvs]
   close $file
+}
+
+# The next row of the snapshot's route
+proc step_row {snapshots} {
+  set file [open $snapshots/drt_step.next]
+  set row [lindex [split [string trim [read $file]] "\n"] 0]
+  close $file
+  if {![string is integer -strict $row] || $row < 3 || $row > 64} {
+    error "route: $snapshots/drt_step.next holds no schedule row"
+  }
+  return $row
+}
+
+# The violations that the run writing the snapshot counted, as a phrase; a
+# snapshot written before the count was kept has none
+proc step_violations {snapshots} {
+  set file [open $snapshots/drt_step.next]
+  set count [lindex [split [string trim [read $file]] "\n"] 1]
+  close $file
+  if {$count eq ""} {
+    return "the violations that its run counted (not kept with it)"
+  }
+  if {![string is integer -strict $count]} {
+    error "route: $snapshots/drt_step.next holds no violation count"
+  }
+  return "$count violations"
+}
+
+# Whether ROUTE_ITERATIONS ends the route before the next row of the
+# snapshot it starts from, so that no pass is run
+proc handed_over {snapshots start} {
+  return [expr {[file tail $start] eq "drt_step.odb"
+    && [info exists ::env(ROUTE_ITERATIONS)]
+    && $::env(ROUTE_ITERATIONS) < [step_row $snapshots]}]
 }
 
 # The router keeps no violation markers in the database, and on a routed
@@ -112,7 +148,8 @@ proc save_step {snapshots next} {
 # incremental pass counts the violations, then the repair rows follow from
 # the row where the last run stopped. ROUTE_MINUTES bounds the run; at the
 # bound the route goes to drt_step.odb with the next row in drt_step.next,
-# and the stage stops without an 8_route.odb.
+# and the stage stops without its database. The ECO's route is stepped the
+# same way from the first row.
 #
 # Read back from a snapshot, the router can find no access point on a pin
 # whose net it had routed (DRT-1231). A repair row that meets one goes on
@@ -124,12 +161,7 @@ proc save_step {snapshots next} {
 proc resume_route {snapshots start report} {
   set first 3
   if {[file tail $start] eq "drt_step.odb"} {
-    set file [open $snapshots/drt_step.next]
-    set first [string trim [read $file]]
-    close $file
-    if {![string is integer -strict $first] || $first < 3 || $first > 64} {
-      error "route: $snapshots/drt_step.next holds no schedule row"
-    }
+    set first [step_row $snapshots]
   }
   set last 64
   if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) < $last} {
