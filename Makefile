@@ -44,22 +44,22 @@ signoff:
 	$(MAKE) reset-x || status=1; \
 	exit $$status
 
-# Proofs for mutants that no test can tell apart (outside CI). A task that
-# stops at its time limit fails, as does the whole target.
+# Proofs for mutants that no test can tell apart (outside CI). Each task
+# takes the facts of those before it as given, so the target stops at the
+# first task that fails or reaches its time limit. Task prove of the tile
+# (PDR) is left out, because task queue proves its properties from count,
+# facts and pool. FORMAL_DIR moves the run folders out of build/formal.
 .PHONY: formal formal-bounded
 formal:
-	@status=0; \
-	for task in take reread; do \
-	  echo "formal: list macro, $$task"; \
-	  sby -j 1 -f formal/csl_list.sby -d build/formal/list_$$task $$task || status=1; \
-	done; \
-	for task in count facts pool prove; do \
-	  echo "formal: tile, $$task"; \
-	  sby -j 1 -f formal/csl_tile.sby -d build/formal/tile_$$task $$task || status=1; \
-	done; \
-	echo "formal: wave queue and buffer states"; \
-	sby -j 1 -f formal/csl_recompact.sby -d build/formal/recompact_queue queue || status=1; \
-	exit $$status
+	@dir="$(or $(FORMAL_DIR),build/formal)"; \
+	for run in tile:count tile:facts tile:pool_buffers tile:pool_queue tile:pool_counts tile:pool_places \
+	           tile:pool_reservations tile:pool recompact:queue list:take list:reread_counts list:reread_order \
+	           list:reread_written list:reread_reads list:reread; do \
+	  harness=$${run%%:*}; \
+	  task=$${run#*:}; \
+	  echo "formal: $$harness, $$task"; \
+	  sby -j 1 -f formal/csl_$$harness.sby -d $$dir/$${harness}_$$task $$task || exit 1; \
+	done
 
 # the tile's wave storage checks over the first cycles after reset only
 formal-bounded:

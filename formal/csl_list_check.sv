@@ -180,10 +180,27 @@ module csl_list_check
     end
   end
 `else
-  // Slot states for the induction. Each slot index of a tile is free,
-  // being filled, or in the fill order between done_pointer and
-  // fill_pointer. The entries from release_pointer on wait for their read,
-  // and the macro holds a word written since their last read.
+  // Slot states for the induction. Each slot index of a tile is free, being
+  // filled, or in the fill order between done_pointer and fill_pointer. The
+  // entries from release_pointer on wait for their read, and the macro
+  // holds a word written since their last read. One induction over all of
+  // them did not finish in 20 minutes, so they are split into groups, each
+  // the lemma of its own task: a group holds in every cycle in which all
+  // groups held in every cycle before (all_held), with the groups of
+  // earlier tasks as given. No task assumes a group of its own or of a
+  // later task. Task reread then takes every group as given and proves
+  // all_held and the assertion of the macro model.
+  localparam int GROUPS = 4;
+
+  logic [GROUPS-1:0] group_ok;
+  logic              all_held = 1'b1;
+
+  // record whether every group held so far
+  always_ff @(posedge clk) begin
+    all_held <= all_held && group_ok == '1;
+  end
+
+  // macro and fill state
   logic [31:0] written;
   logic        accepted;
   logic [3:0]  position;
@@ -196,16 +213,19 @@ module csl_list_check
   assign burst_index = {burst_pair, burst_slot};
   assign pin_write = u_column.list_enable && u_column.list_write;
 
+  // start-up count against the resets
+  logic start_ok;
+
   always_comb begin
-    assert (u_column.u_list.u_macro.settle == settle);
+    start_ok = u_column.u_list.u_macro.settle == settle;
     if (settle != 2'd0) begin
-      assert (u_fill.reset_n == tile_reset_n && u_column.reset_n == tile_reset_n);
+      start_ok &= u_fill.reset_n == tile_reset_n && u_column.reset_n == tile_reset_n;
     end
     if (settle == 2'd1 || settle == 2'd2) begin
-      assert (!tile_reset_n);
+      start_ok &= !tile_reset_n;
     end
     if (settle == 2'd3) begin
-      assert ($countones(u_column.turn) == 1);
+      start_ok &= $countones(u_column.turn) == 1;
     end
   end
 
@@ -215,23 +235,30 @@ module csl_list_check
   // pair, and a release is never granted to a tile that the fill may open,
   // so the registered choice of slot is still free when the beat is taken.
   logic [1:0] next_tile;
+  logic       fill_ok;
 
   assign next_tile = u_fill.tile + 2'd1;
 
   always_comb begin
+    fill_ok = 1'b1;
     if (settle == 2'd3 && pin_write) begin
-      assert (position == 4'd1 && u_column.list_address == {burst_tile, burst_index});
+      fill_ok &= position == 4'd1 && u_column.list_address == {burst_tile, burst_index};
     end
     if (settle == 2'd3 && tile_reset_n && u_fill.ready_idle && u_fill.at_first) begin
-      assert (u_column.candidate[u_fill.tile]);
+      fill_ok &= u_column.candidate[u_fill.tile];
     end
     if (settle == 2'd3 && tile_reset_n && u_fill.ready_valid && u_fill.ready && u_fill.at_last) begin
-      assert (u_column.candidate[next_tile]);
+      fill_ok &= u_column.candidate[next_tile];
     end
     if (settle == 2'd3 && tile_reset_n && u_fill.ready_valid && !u_fill.ready && u_fill.at_first) begin
-      assert (u_column.candidate[u_fill.tile]);
+      fill_ok &= u_column.candidate[u_fill.tile];
     end
   end
+
+  logic [3:0] counts_ok;
+  logic [3:0] order_ok;
+  logic [3:0] written_ok;
+  logic [3:0] read_ok;
 
   for (genvar tile = 0; tile < 4; tile++) begin : g_slots
     logic [7:0]      free;
@@ -241,8 +268,9 @@ module csl_list_check
     logic [3:0]      done_pointer;
     logic [3:0]      waiting;
     logic [3:0]      held;
-    logic [7:0]      waiting_slot;
-    logic [7:0]      held_slot;
+    logic [7:0]      live;
+    logic [7:0]      waits;
+    logic [7:0]      holds;
     logic            filling;
     logic            opening;
     logic [4:0]      granted_open;
@@ -261,74 +289,137 @@ module csl_list_check
     assign granted_open = 5'(u_column.g_tile[tile].u_state.in_flight[0]) + 5'(u_column.g_tile[tile].u_state.in_flight[1])
                         + 5'(work_valid[tile]) + 5'(outstanding[tile]) + 5'(u_column.g_tile[tile].u_state.done_seen);
 
+    // Mark the places of the fill order from done_pointer to fill_pointer,
+    // split at release_pointer. Going by place rather than by distance from
+    // a pointer keeps the solver off a rotation of the order.
+    for (genvar p = 0; p < 8; p++) begin : g_place
+      logic [2:0] after_release;
+      logic [2:0] after_done;
+
+      assign after_release = 3'(p) - release_pointer[2:0];
+      assign after_done = 3'(p) - done_pointer[2:0];
+      assign waits[p] = 4'(after_release) < waiting;
+      assign holds[p] = 4'(after_done) < held;
+      assign live[p] = waits[p] || holds[p];
+    end
+
+    // check the pointers against the descriptors and free slots
     always_comb begin
-      waiting_slot = '0;
-      held_slot = '0;
-      for (int k = 0; k < 8; k++) begin
-        if (4'(k) < waiting) begin
-          waiting_slot[order[3'(release_pointer) + 3'(k)]] = 1'b1;
+      counts_ok[tile] = 1'b1;
+      if (settle != 2'd0) begin
+        counts_ok[tile] &= u_column.g_tile[tile].u_state.reset_n == tile_reset_n;
+      end
+      if (settle == 2'd3) begin
+        counts_ok[tile] &= 5'(waiting) + 5'(held) <= 5'd8;
+        counts_ok[tile] &= 5'(held) == granted_open;
+        counts_ok[tile] &= $countones({u_column.g_tile[tile].u_state.in_flight, work_valid[tile]}) <= 1;
+        counts_ok[tile] &= 4'($countones(~free)) == waiting + held + 4'(filling);
+      end
+    end
+
+    // check that the slots in the fill order are distinct and not free
+    always_comb begin
+      order_ok[tile] = 1'b1;
+      if (settle == 2'd3) begin
+        for (int p = 0; p < 8; p++) begin
+          if (live[p]) begin
+            order_ok[tile] &= !free[order[p]];
+            if (filling) begin
+              order_ok[tile] &= order[p] != burst_index;
+            end
+          end
+          for (int q = p + 1; q < 8; q++) begin
+            if (live[p] && live[q]) begin
+              order_ok[tile] &= order[p] != order[q];
+            end
+          end
         end
-        if (4'(k) < held) begin
-          held_slot[order[3'(done_pointer) + 3'(k)]] = 1'b1;
+        if (filling) begin
+          order_ok[tile] &= !free[burst_index];
+        end
+        if (opening) begin
+          order_ok[tile] &= free[burst_index];
+        end
+        if (u_fill.at_first && u_fill.ready && u_fill.tile == 2'(tile)) begin
+          order_ok[tile] &= free[{chosen_pair[tile], chosen_slot[tile]}];
         end
       end
     end
 
+    // check the released slots and the words waiting for a read
     always_comb begin
-      if (settle != 2'd0) begin
-        assert (u_column.g_tile[tile].u_state.reset_n == tile_reset_n);
-      end
+      written_ok[tile] = 1'b1;
       if (settle == 2'd3) begin
-        assert (5'(waiting) + 5'(held) <= 5'd8);
-        assert (5'(held) == granted_open);
-        assert ($countones({u_column.g_tile[tile].u_state.in_flight, work_valid[tile]}) <= 1);
+        // count the released slots of each pair
         for (int pair = 0; pair < 2; pair++) begin
-          assert (u_column.g_tile[tile].u_state.unfinished[pair] == 2'($countones(held_slot[4*pair +: 4])));
-        end
-        assert (4'($countones(~free)) == waiting + held + 4'(filling));
-        assert ((waiting_slot & held_slot) == '0);
-        assert ((waiting_slot & free) == '0);
-        assert ((held_slot & free) == '0);
-        for (int k = 0; k < 8; k++) begin
-          for (int j = k + 1; j < 8; j++) begin
-            if (4'(j) < waiting) begin
-              assert (order[3'(release_pointer) + 3'(k)] != order[3'(release_pointer) + 3'(j)]);
-            end
-            if (4'(j) < held) begin
-              assert (order[3'(done_pointer) + 3'(k)] != order[3'(done_pointer) + 3'(j)]);
-            end
+          logic [7:0] in_pair;
+
+          for (int p = 0; p < 8; p++) begin
+            in_pair[p] = holds[p] && order[p][2] == 1'(pair);
           end
+          written_ok[tile] &= u_column.g_tile[tile].u_state.unfinished[pair] == 2'($countones(in_pair));
         end
-        for (int i = 0; i < 8; i++) begin
-          if (waiting_slot[i]) begin
-            assert (written[{2'(tile), 3'(i)}]);
+        // check that the slots waiting for a read hold a word written since
+        for (int p = 0; p < 8; p++) begin
+          if (waits[p]) begin
+            written_ok[tile] &= written[{2'(tile), order[p]}];
           end
         end
         if (filling) begin
-          assert (!free[burst_index]);
-          assert (!waiting_slot[burst_index] && !held_slot[burst_index]);
-          assert (written[{2'(tile), burst_index}] || (pin_write && u_column.list_address == {2'(tile), burst_index}));
+          written_ok[tile] &= written[{2'(tile), burst_index}] ||
+                              (pin_write && u_column.list_address == {2'(tile), burst_index});
         end
-        if (opening) begin
-          assert (free[burst_index]);
-        end
-        // the read of the slot released in the cycle before
-        assert (u_column.g_tile[tile].u_state.in_flight[0] ==
-                (u_column.list_enable && !u_column.list_write && u_column.list_address[4:3] == 2'(tile)));
+      end
+    end
+
+    // check the read of the slot released in the cycle before
+    always_comb begin
+      read_ok[tile] = 1'b1;
+      if (settle == 2'd3) begin
+        read_ok[tile] &= u_column.g_tile[tile].u_state.in_flight[0] ==
+                         (u_column.list_enable && !u_column.list_write && u_column.list_address[4:3] == 2'(tile));
         if (u_column.g_tile[tile].u_state.in_flight[0]) begin
-          assert (u_column.list_address[2:0] == order[3'(release_pointer) - 3'd1]);
-          assert (held != 4'd0);
-          assert (written[u_column.list_address]);
+          read_ok[tile] &= u_column.list_address[2:0] == order[3'(release_pointer) - 3'd1];
+          read_ok[tile] &= held != 4'd0;
+          read_ok[tile] &= written[u_column.list_address];
         end
         if (u_column.request_held[tile]) begin
-          assert (u_column.g_tile[tile].u_state.release_wait);
-        end
-        if (u_fill.at_first && u_fill.ready && u_fill.tile == 2'(tile)) begin
-          assert (free[{chosen_pair[tile], chosen_slot[tile]}]);
+          read_ok[tile] &= u_column.g_tile[tile].u_state.release_wait;
         end
       end
     end
   end
+
+  // the assertion of the list macro model
+  logic macro_ok;
+
+  assign macro_ok = u_column.u_list.u_macro.settle != 2'd3 || !u_column.list_enable || u_column.list_write ||
+                    written[u_column.list_address];
+
+  // groups in the order of tasks reread_counts to reread_reads
+  assign group_ok = {macro_ok && read_ok == '1, written_ok == '1, order_ok == '1, counts_ok == '1 && fill_ok && start_ok};
+
+`ifdef REREAD_LEMMA
+  // prove one group, given those of the earlier tasks
+  always_comb begin
+    if (all_held) begin
+      for (int g = 0; g < `REREAD_LEMMA; g++) begin
+        assume (group_ok[g]);
+      end
+      assert (group_ok[`REREAD_LEMMA]);
+    end
+  end
+`else
+  // take every group as given, as proved by its task
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (all_held) begin
+        assume (group_ok[g]);
+      end
+    end
+    assert (all_held);
+  end
+`endif
 `endif
 
 endmodule

@@ -190,22 +190,26 @@ module csl_tile_check
 `endif
 
 `ifdef POOL_CHECK
-  // Invariants for the pool assertion of csl_recompact. The buffer states
-  // are those of the queue proof in csl_recompact_check, and the issue
-  // rule's reservations follow them.
-  logic settled;
+  // Invariants for the pool assertion of csl_recompact: the buffer states
+  // of the queue proof in csl_recompact_check, the places of the queue, and
+  // the issue rule's reservations, which follow them. One induction over
+  // all of them did not finish in 20 minutes, while each group alone takes
+  // about a minute at most. Each group is therefore the lemma of its own
+  // task: it holds in every cycle in which all groups held in every cycle
+  // before (all_held), with the groups of earlier tasks as given. No task
+  // assumes a group of its own or of a later task. Task pool then takes
+  // every group as given and proves all_held and the pool assertion.
+  localparam int GROUPS = 5;
+
+  logic              settled;
+  logic [GROUPS-1:0] group_ok;
+  logic              all_held = 1'b1;
 
   assign settled = settle >= 3'd3 && u_tile.reset_n;
 
-  // start-up count against the reset
-  always_comb begin
-    assert (settle <= 3'd4);
-    if (settle == 3'd0) begin
-      assert (!u_tile.u_recompact.reset_seen);
-    end
-    if (settle == 3'd1 || settle == 3'd2) begin
-      assert (!u_tile.reset_n);
-    end
+  // record whether every group held so far
+  always_ff @(posedge clk) begin
+    all_held <= all_held && group_ok == '1;
   end
 
   // release of the cycle before
@@ -216,21 +220,6 @@ module csl_tile_check
       released_before <= '0;
     end else begin
       released_before <= u_tile.release_valid ? u_tile.release_buffer : '0;
-    end
-  end
-
-  // The cycle after the first reset holds the reset state. The facts of
-  // the issue order are assumed only from the cycle after it.
-  always_comb begin
-    if (settle == 3'd3) begin
-      assert (u_tile.u_issue.planned_used == '0);
-      assert (u_tile.u_issue.planned_lanes == '0);
-      assert (u_tile.u_issue.counted_worst == '0);
-      assert (!u_tile.u_issue.counted_after);
-      assert (u_tile.u_issue.entry_valid == '0);
-      assert (!u_tile.id_read && !u_tile.read_valid && !u_tile.footprint_valid && !u_tile.match_valid);
-      assert (!u_tile.former_last && u_tile.match_count == '0 && u_tile.former_count == '0);
-      assert (u_tile.buffers_used == '0 && u_tile.wave_fill == '0 && released_before == '0);
     end
   end
 
@@ -268,158 +257,195 @@ module csl_tile_check
     end
   end
 
-  // candidate and spare lists
-  logic [2*MATERIALS-1:0][WAVE_BUFFERS-1:0] list_entry;
+  // start-up and reset state
+  logic start_ok;
 
-  for (genvar r = 0; r < MATERIALS; r++) begin : g_list
-    assign list_entry[r] = u_tile.u_recompact.candidate[r];
-    assign list_entry[MATERIALS+r] = u_tile.u_recompact.spare[r];
-
-    always_comb begin
-      if (settled) begin
-        assert ($countones(u_tile.u_recompact.candidate[r]) <= 1);
-        assert ($countones(u_tile.u_recompact.spare[r]) <= 1);
-      end
+  always_comb begin
+    // check the start-up count against the reset
+    start_ok = settle <= 3'd4;
+    if (settle == 3'd0) begin
+      start_ok &= !u_tile.u_recompact.reset_seen;
+    end
+    if (settle == 3'd1 || settle == 3'd2) begin
+      start_ok &= !u_tile.reset_n;
     end
 
-    // valid entries form a prefix
-    if (r + 1 < MATERIALS) begin : g_prefix
-      always_comb begin
-        if (settled && u_tile.u_recompact.candidate[r] == '0) begin
-          assert (u_tile.u_recompact.candidate[r+1] == '0);
-        end
-        if (settled && u_tile.u_recompact.spare[r] == '0) begin
-          assert (u_tile.u_recompact.spare[r+1] == '0);
-        end
-      end
+    // Check the reset state in the cycle after the first reset. The facts
+    // of the issue order are assumed only from the cycle after it.
+    if (settle == 3'd3) begin
+      start_ok &= u_tile.u_issue.planned_used == '0 && u_tile.u_issue.planned_lanes == '0;
+      start_ok &= u_tile.u_issue.counted_worst == '0 && !u_tile.u_issue.counted_after;
+      start_ok &= u_tile.u_issue.entry_valid == '0;
+      start_ok &= !u_tile.id_read && !u_tile.read_valid && !u_tile.footprint_valid && !u_tile.match_valid;
+      start_ok &= !u_tile.former_last && u_tile.match_count == '0 && u_tile.former_count == '0;
+      start_ok &= u_tile.buffers_used == '0 && u_tile.wave_fill == '0 && released_before == '0;
     end
   end
 
+  // candidate and spare lists
+  logic [2*MATERIALS-1:0][WAVE_BUFFERS-1:0] list_entry;
+  logic                                     lists_ok;
+
+  assign list_entry = {u_tile.u_recompact.spare, u_tile.u_recompact.candidate};
+
   always_comb begin
+    lists_ok = 1'b1;
     if (settled) begin
       for (int i = 0; i < 2 * MATERIALS; i++) begin
+        lists_ok &= $countones(list_entry[i]) <= 1;
         for (int j = i + 1; j < 2 * MATERIALS; j++) begin
-          assert ((list_entry[i] & list_entry[j]) == '0);
+          lists_ok &= (list_entry[i] & list_entry[j]) == '0;
         end
       end
-      assert ((listed & ~u_tile.u_recompact.free) == '0);
-      assert ((released_before & (listed | ~u_tile.u_recompact.free)) == '0);
+
+      // check that valid entries form a prefix
+      for (int r = 0; r + 1 < MATERIALS; r++) begin
+        if (u_tile.u_recompact.candidate[r] == '0) begin
+          lists_ok &= u_tile.u_recompact.candidate[r+1] == '0;
+        end
+        if (u_tile.u_recompact.spare[r] == '0) begin
+          lists_ok &= u_tile.u_recompact.spare[r+1] == '0;
+        end
+      end
+
+      lists_ok &= (listed & ~u_tile.u_recompact.free) == '0;
+      lists_ok &= (released_before & (listed | ~u_tile.u_recompact.free)) == '0;
     end
   end
 
   // buffers taken and open waves
-  for (genvar s = 0; s < MATERIALS; s++) begin : g_slot
-    always_comb begin
-      if (settled) begin
-        assert ($countones(u_tile.u_recompact.new_buffer[s]) <= 1);
-        assert ((u_tile.u_recompact.new_buffer[s] != '0) == u_tile.u_recompact.needs_buffer[s]);
+  logic slots_ok;
+
+  always_comb begin
+    slots_ok = 1'b1;
+    if (settled) begin
+      for (int s = 0; s < MATERIALS; s++) begin
+        slots_ok &= $countones(u_tile.u_recompact.new_buffer[s]) <= 1;
+        slots_ok &= (u_tile.u_recompact.new_buffer[s] != '0) == u_tile.u_recompact.needs_buffer[s];
         if (u_tile.u_recompact.needs_buffer[s]) begin
-          assert (u_tile.u_recompact.new_buffer[s] ==
-                  u_tile.u_recompact.candidate[$countones(u_tile.u_recompact.needs_buffer & MATERIALS'((1 << s) - 1))]);
+          slots_ok &= u_tile.u_recompact.new_buffer[s] ==
+                      u_tile.u_recompact.candidate[$countones(u_tile.u_recompact.needs_buffer & MATERIALS'((1 << s) - 1))];
         end
         if (u_tile.wave_fill[s] != 3'd0) begin
-          assert ($countones(u_tile.u_recompact.first_buffer[s]) == 1);
-          assert ((u_tile.u_recompact.first_buffer[s] & u_tile.u_recompact.free) == '0);
+          slots_ok &= $countones(u_tile.u_recompact.first_buffer[s]) == 1;
+          slots_ok &= (u_tile.u_recompact.first_buffer[s] & u_tile.u_recompact.free) == '0;
         end else begin
-          assert (u_tile.u_recompact.first_buffer[s] == u_tile.u_recompact.new_buffer[s]);
+          slots_ok &= u_tile.u_recompact.first_buffer[s] == u_tile.u_recompact.new_buffer[s];
         end
         for (int t = s + 1; t < MATERIALS; t++) begin
-          assert ((u_tile.u_recompact.new_buffer[s] & u_tile.u_recompact.new_buffer[t]) == '0);
+          slots_ok &= (u_tile.u_recompact.new_buffer[s] & u_tile.u_recompact.new_buffer[t]) == '0;
           if (u_tile.wave_fill[s] != 3'd0 && u_tile.wave_fill[t] != 3'd0) begin
-            assert ((u_tile.u_recompact.first_buffer[s] & u_tile.u_recompact.first_buffer[t]) == '0);
+            slots_ok &= (u_tile.u_recompact.first_buffer[s] & u_tile.u_recompact.first_buffer[t]) == '0;
           end
         end
       end
     end
   end
 
-  // waves in the queue and the wave held by the dispatch
+  // look-ahead, push and pipeline registers
+  logic pointers_ok;
+
   always_comb begin
+    pointers_ok = 1'b1;
+    if (settled) begin
+      for (int s = 0; s < MATERIALS; s++) begin
+        logic [2:0] end_low;
+
+        // check the look-ahead registers against the wave pointer
+        end_low = u_tile.u_recompact.wave_end[s][2:0];
+        pointers_ok &= u_tile.u_recompact.wave_end[s] == 4'(u_tile.wave_fill[s]) + 4'(u_tile.former_count[s]);
+        if (u_tile.u_recompact.push_valid[2*s]) begin
+          pointers_ok &= end_low <= 3'd3;
+          pointers_ok &= 4'(u_tile.wave_fill[s]) >= 4'd4 + 4'(end_low);
+          pointers_ok &= u_tile.u_recompact.spill[s] == (end_low != 3'd0);
+          pointers_ok &= u_tile.u_recompact.needs_buffer[s] == (end_low != 3'd0);
+        end else begin
+          pointers_ok &= end_low >= u_tile.wave_fill[s];
+          pointers_ok &= end_low - u_tile.wave_fill[s] <= 3'd4;
+          pointers_ok &= !u_tile.u_recompact.spill[s];
+          pointers_ok &= u_tile.u_recompact.needs_buffer[s] ==
+                         (end_low != u_tile.wave_fill[s] && u_tile.wave_fill[s] == 3'd0);
+        end
+        pointers_ok &= u_tile.u_recompact.push_valid[2*s+1] == (u_tile.former_last && end_low != 3'd0);
+
+        // check the counts along the pipeline
+        pointers_ok &= u_tile.match_count[s] <= 3'd4 && u_tile.former_count[s] <= 3'd4;
+        if (!u_tile.match_valid) begin
+          pointers_ok &= u_tile.match_count[s] == 3'd0;
+        end
+      end
+
+      // check the push registers
+      pointers_ok &= u_tile.u_recompact.pushes == 3'($countones(u_tile.u_recompact.push_valid));
+      pointers_ok &= u_tile.u_recompact.taken == 2'($countones(u_tile.u_recompact.needs_buffer));
+      for (int p = 0; p < 2 * MATERIALS; p++) begin
+        pointers_ok &= u_tile.u_recompact.push_offset[p] ==
+                       3'($countones(u_tile.u_recompact.push_valid & (2 * MATERIALS)'((1 << p) - 1)));
+      end
+
+      // check the pass ends along the pipeline
+      pointers_ok &= u_tile.u_issue.after_former == u_tile.former_last;
+      pointers_ok &= u_tile.u_issue.after_match == (u_tile.former_last | (u_tile.match_valid & u_tile.match_last));
+      pointers_ok &= u_tile.u_issue.after_footprint ==
+                     (u_tile.u_issue.after_match | (u_tile.footprint_valid & u_tile.footprint_last));
+      pointers_ok &= u_tile.u_issue.after_read ==
+                     (u_tile.u_issue.after_footprint | (u_tile.read_valid & u_tile.read_last));
+    end
+  end
+
+  // queue and the wave held by the dispatch
+  logic queue_ok;
+
+  always_comb begin
+    queue_ok = 1'b1;
+    if (settled) begin
+      queue_ok &= (queued & u_tile.u_recompact.free) == '0;
+      queue_ok &= (queued & open_wave) == '0;
+      if (u_tile.u_dispatch.select_valid) begin
+        queue_ok &= $countones(u_tile.u_dispatch.select_buffer) == 1;
+        queue_ok &= (u_tile.u_dispatch.select_buffer & u_tile.u_recompact.free) == '0;
+      end
+      if (u_tile.u_recompact.popped) begin
+        queue_ok &= u_tile.u_dispatch.select_valid && u_tile.u_dispatch.select_beat == 2'd0;
+        queue_ok &= u_tile.u_recompact.queue_size != 4'd0;
+        queue_ok &= u_tile.u_dispatch.select_buffer == WAVE_BUFFERS'(1) << u_tile.u_recompact.queue_entry_buffer[0];
+      end
+      queue_ok &= (held & (queued | open_wave)) == '0;
+    end
+  end
+
+  // buffers counted in use
+  logic counts_ok;
+
+  always_comb begin
+    counts_ok = 1'b1;
+    if (settled) begin
+      counts_ok &= u_tile.buffers_used == u_tile.u_recompact.queue_size + 4'(held_count) + open_count;
+      counts_ok &= u_tile.buffers_used + 4'($countones(u_tile.u_recompact.free)) == 4'(WAVE_BUFFERS);
+    end
+  end
+
+  // Places of the queue. Each entry names a buffer, and no buffer is in
+  // two places. The check goes by buffer, which the solver finds much
+  // easier than the same fact for each pair of places.
+  logic places_ok;
+
+  always_comb begin
+    places_ok = 1'b1;
     if (settled) begin
       for (int i = 0; i < WAVE_BUFFERS; i++) begin
         if (4'(i) < u_tile.u_recompact.queue_size) begin
-          assert (u_tile.u_recompact.queue_entry_buffer[i] < 4'(WAVE_BUFFERS));
-          for (int j = i + 1; j < WAVE_BUFFERS; j++) begin
-            if (4'(j) < u_tile.u_recompact.queue_size) begin
-              assert (u_tile.u_recompact.queue_entry_buffer[i] != u_tile.u_recompact.queue_entry_buffer[j]);
-            end
-          end
+          places_ok &= u_tile.u_recompact.queue_entry_buffer[i] < 4'(WAVE_BUFFERS);
         end
       end
-      assert ((queued & u_tile.u_recompact.free) == '0);
-      assert ((queued & open_wave) == '0);
-      if (u_tile.u_dispatch.select_valid) begin
-        assert ($countones(u_tile.u_dispatch.select_buffer) == 1);
-        assert ((u_tile.u_dispatch.select_buffer & u_tile.u_recompact.free) == '0);
-      end
-      if (u_tile.u_recompact.popped) begin
-        assert (u_tile.u_dispatch.select_valid);
-        assert (u_tile.u_dispatch.select_beat == 2'd0);
-        assert (u_tile.u_recompact.queue_size != 4'd0);
-        assert (u_tile.u_dispatch.select_buffer == WAVE_BUFFERS'(1) << u_tile.u_recompact.queue_entry_buffer[0]);
-      end
-      assert ((held & (queued | open_wave)) == '0);
-      assert (u_tile.buffers_used == u_tile.u_recompact.queue_size + 4'(held_count) + open_count);
-      assert (u_tile.buffers_used + 4'($countones(u_tile.u_recompact.free)) == 4'(WAVE_BUFFERS));
-    end
-  end
+      for (int b = 0; b < WAVE_BUFFERS; b++) begin
+        logic [WAVE_BUFFERS-1:0] place;
 
-  // look-ahead registers against the wave pointers
-  for (genvar s = 0; s < MATERIALS; s++) begin : g_pointer
-    logic [2:0] end_low;
-    logic       full;
-    logic       closing;
-
-    assign end_low = u_tile.u_recompact.wave_end[s][2:0];
-    assign full = u_tile.u_recompact.push_valid[2*s];
-    assign closing = u_tile.u_recompact.push_valid[2*s+1];
-
-    always_comb begin
-      if (settled) begin
-        assert (u_tile.u_recompact.wave_end[s] == 4'(u_tile.wave_fill[s]) + 4'(u_tile.former_count[s]));
-        if (full) begin
-          assert (end_low <= 3'd3);
-          assert (4'(u_tile.wave_fill[s]) >= 4'd4 + 4'(end_low));
-          assert (u_tile.u_recompact.spill[s] == (end_low != 3'd0));
-          assert (u_tile.u_recompact.needs_buffer[s] == (end_low != 3'd0));
-        end else begin
-          assert (end_low >= u_tile.wave_fill[s]);
-          assert (end_low - u_tile.wave_fill[s] <= 3'd4);
-          assert (!u_tile.u_recompact.spill[s]);
-          assert (u_tile.u_recompact.needs_buffer[s] ==
-                  (end_low != u_tile.wave_fill[s] && u_tile.wave_fill[s] == 3'd0));
+        for (int i = 0; i < WAVE_BUFFERS; i++) begin
+          place[i] = 4'(i) < u_tile.u_recompact.queue_size && u_tile.u_recompact.queue_entry_buffer[i] == 4'(b);
         end
-        assert (closing == (u_tile.former_last && end_low != 3'd0));
+        places_ok &= (place & (place - 1'b1)) == '0;
       end
-    end
-  end
-
-  always_comb begin
-    if (settled) begin
-      assert (u_tile.u_recompact.pushes == 3'($countones(u_tile.u_recompact.push_valid)));
-      assert (u_tile.u_recompact.taken == 2'($countones(u_tile.u_recompact.needs_buffer)));
-      for (int p = 0; p < 2 * MATERIALS; p++) begin
-        assert (u_tile.u_recompact.push_offset[p] ==
-                3'($countones(u_tile.u_recompact.push_valid & (2 * MATERIALS)'((1 << p) - 1))));
-      end
-    end
-  end
-
-  // counts and pass ends along the pipeline
-  always_comb begin
-    if (settled) begin
-      for (int s = 0; s < MATERIALS; s++) begin
-        assert (u_tile.match_count[s] <= 3'd4);
-        assert (u_tile.former_count[s] <= 3'd4);
-        if (!u_tile.match_valid) begin
-          assert (u_tile.match_count[s] == 3'd0);
-        end
-      end
-      assert (u_tile.u_issue.after_former == u_tile.former_last);
-      assert (u_tile.u_issue.after_match == (u_tile.former_last | (u_tile.match_valid & u_tile.match_last)));
-      assert (u_tile.u_issue.after_footprint ==
-              (u_tile.u_issue.after_match | (u_tile.footprint_valid & u_tile.footprint_last)));
-      assert (u_tile.u_issue.after_read == (u_tile.u_issue.after_footprint | (u_tile.read_valid & u_tile.read_last)));
     end
   end
 
@@ -495,32 +521,72 @@ module csl_tile_check
     taken_sum = 6'($countones(taken_before));
   end
 
+  logic reservations_ok;
+
   always_comb begin
+    reservations_ok = 1'b1;
     if (settled) begin
       for (int s = 0; s < MATERIALS; s++) begin
-        // the decision's sum is this cycle's reservation
-        assert (corrected[s] == 3'(taken_before[s]) + with_candidate[s]);
+        // check that the decision's sum is this cycle's reservation
+        reservations_ok &= corrected[s] == 3'(taken_before[s]) + with_candidate[s];
 
-        // an append and an exact count only lower the reservation
-        assert (need[s] + 3'(taken_before[s]) <= need_before[s]);
+        // check that an append and an exact count only lower it
+        reservations_ok &= need[s] + 3'(taken_before[s]) <= need_before[s];
 
-        // the footprints being appended and counted are within it
-        assert (need[s] >= 3'(u_tile.u_recompact.needs_buffer[s]) + 3'(u_tile.u_recompact.needs_next[s]));
+        // check that it covers the footprints being appended and counted
+        reservations_ok &= need[s] >= 3'(u_tile.u_recompact.needs_buffer[s]) + 3'(u_tile.u_recompact.needs_next[s]);
       end
-      assert (u_tile.u_issue.planned_used + 4'(taken_sum) == u_tile.buffers_used);
+      reservations_ok &= u_tile.u_issue.planned_used + 4'(taken_sum) == u_tile.buffers_used;
 
       // The buffers in use after the last decision and the reservation that
       // it allowed fit the pool. The buffer released in the cycle before is
       // not yet on the lists, and no decision before it counted it as free.
-      assert (6'(u_tile.buffers_used) + need_before_sum + 6'($countones(released_before)) <=
-              6'(WAVE_BUFFERS) + taken_sum);
+      reservations_ok &= 6'(u_tile.buffers_used) + need_before_sum + 6'($countones(released_before)) <=
+                         6'(WAVE_BUFFERS) + taken_sum;
 
       // The spare list is full, or every free buffer in neither list was
       // released in the cycle before.
-      assert (u_tile.u_recompact.spares == 2'(MATERIALS) ||
-              (u_tile.u_recompact.others & ~released_before) == '0);
+      reservations_ok &= u_tile.u_recompact.spares == 2'(MATERIALS) ||
+                         (u_tile.u_recompact.others & ~released_before) == '0;
     end
   end
+
+  // the pool assertion of csl_recompact
+  logic candidates_ok;
+
+  always_comb begin
+    candidates_ok = 1'b1;
+    for (int s = 0; s < MATERIALS; s++) begin
+      candidates_ok &= !u_tile.u_recompact.reset_seen || !u_tile.reset_n || !u_tile.u_recompact.needs_buffer[s] ||
+                       u_tile.u_recompact.new_buffer[s] != '0;
+    end
+  end
+
+  // groups in the order of tasks pool_buffers to pool_reservations
+  assign group_ok = {reservations_ok && candidates_ok, places_ok, counts_ok, queue_ok,
+                     slots_ok && pointers_ok && lists_ok && start_ok};
+
+`ifdef POOL_LEMMA
+  // prove one group, given those of the earlier tasks
+  always_comb begin
+    if (all_held) begin
+      for (int g = 0; g < `POOL_LEMMA; g++) begin
+        assume (group_ok[g]);
+      end
+      assert (group_ok[`POOL_LEMMA]);
+    end
+  end
+`else
+  // take every group as given, as proved by its task
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (all_held) begin
+        assume (group_ok[g]);
+      end
+    end
+    assert (all_held);
+  end
+`endif
 `elsif COUNT_CHECK
 `elsif FACTS_CHECK
 `else

@@ -61,6 +61,10 @@ Tile bench, issue reference        survivor 23 by hand: the lane sum of slot 2  
                                    finds a word not written since), 32 cycles      step 26, ``DONE (FAIL, rc=2)``
 ``csl_tile.sby``, bounded          the queue bound lowered from 11 to 1, checked   ``failed assertion ... csl_tile_check.sv:91`` at
                                    to 20 cycles                                    step 13, ``DONE (FAIL, rc=2)``
+``csl_tile.sby``,                  the issue rule allowing 13 buffers (scratch     induction step fails, ``DONE (FAIL, rc=2)``
+pool_reservations                  copy of ``csl_issue.sv``)
+``csl_list.sby``, reread_counts    a release requested with no closed fill         induction step fails, ``DONE (FAIL, rc=2)``
+                                   waiting (scratch copy of ``csl_slot_state.sv``)
 =================================  ==============================================  ===============================================
 
 Back-end checks

@@ -15,10 +15,11 @@ No.    Level  Mutant                                                Answer
 =====  =====  ====================================================  ==========================================
 23     tile   lane sum of slot 2 in the issue rule, bit 1 stuck at  caught by the new tile bench
               1, so that an issue comes a cycle late
-6      tile   clock of buffer 0, position 7 inverted at its gate    open: pool assertion undecided
-105    tile   ``arrive[11]`` of the closing-order queue stuck at 1  open: pool assertion undecided
-93     top    ``arrive[11]`` stuck at 0 in tile 3                   open: pool assertion undecided
-17     top    list macro of column 1 written on every access        open: induction undecided
+6      tile   clock of buffer 0, position 7 inverted at its gate    proved harmless (tasks pool and queue)
+105    tile   ``arrive[11]`` of the closing-order queue stuck at 1  proved equivalent (tasks pool and queue)
+93     top    ``arrive[11]`` stuck at 0 in tile 3                   proved equivalent (tasks pool and queue)
+17     top    list macro of column 1 written on every access        proved harmless (task reread), with the
+                                                                    macro model's read-during-write
 100    top    list macro enable stuck at 1                          proved equivalent
 =====  =====  ====================================================  ==========================================
 
@@ -302,16 +303,108 @@ assertions proved on their own and the rest still open::
   SBY 22:50:04 [damaged] DONE (FAIL, rc=2)
   SBY 23:09:20 [pool_pdr] DONE (TIMEOUT, rc=8)
 
+Lemma tasks
+-----------
+
+Runs: ``make formal`` with ``FORMAL_DIR`` outside the checkout, on the
+harnesses as committed with this record, ``sby -j 1`` for every task in
+turn under a 3 GB memory limit (646 s in all).
+
+Neither undecided induction lacked an invariant. Checked one group at a
+time with the others assumed, almost every group of the pool and reread
+invariants closes in seconds; the time went to Yices refuting all of them
+at once, and within that to two groups: the 66 pairwise "queue places
+distinct" assertions of the pool, and the list's window facts written as
+``order[release_pointer + k]``. Both groups are now written in an
+equivalent form (each of the twelve buffers in at most one place, and
+each array place of the list marked waiting or held by its distance from
+the pointers), and each harness splits its invariants into groups, each
+proved by a task of its own.
+
+A register ``all_held``, 1 from the start, records whether every group
+held in every cycle before. The task of a group proves that the group
+holds whenever ``all_held`` is 1, and assumes only the groups of the tasks
+before it, under the same condition. The closing task assumes every group
+under that condition and proves ``all_held`` and the design's own
+assertion, unchanged: the three copies of the pool assertion in
+``csl_recompact`` and the list macro model's read check. No task assumes
+its own group or a later one. At the first cycle in which any group fails,
+``all_held`` is still 1 and the groups before the first failing one hold,
+so that group's task covers the cycle, which is how the chain stays sound.
+``make formal`` runs the tasks in this order and stops at the first that
+fails or times out.
+
+=========================================  ==================================================
+Task                                       Result
+=========================================  ==================================================
+``csl_tile.sby`` ``count``                 proved, k-induction depth 2, 2 s
+``csl_tile.sby`` ``facts``                 proved, k-induction depth 4, 2 s
+``csl_tile.sby`` ``pool_buffers``          proved, k-induction depth 1, 38 s
+``csl_tile.sby`` ``pool_queue``            proved, k-induction depth 1, 28 s
+``csl_tile.sby`` ``pool_counts``           proved, k-induction depth 1, 7 s
+``csl_tile.sby`` ``pool_places``           proved, k-induction depth 1, 40 s
+``csl_tile.sby`` ``pool_reservations``     proved, k-induction depth 1, 7 s
+``csl_tile.sby`` ``pool``                  proved, k-induction depth 1, 3 s
+``csl_recompact.sby`` ``queue``            proved, k-induction depth 1, 5 min 52 s
+``csl_list.sby`` ``take``                  proved, k-induction depth 6, 1 s
+``csl_list.sby`` ``reread_counts``         proved, k-induction depth 1, 16 s
+``csl_list.sby`` ``reread_order``          proved, k-induction depth 1, 70 s
+``csl_list.sby`` ``reread_written``        proved, k-induction depth 1, 69 s
+``csl_list.sby`` ``reread_reads``          proved, k-induction depth 1, 1 s
+``csl_list.sby`` ``reread``                proved, k-induction depth 1, 1 s
+=========================================  ==================================================
+
+::
+
+  SBY  1:57:07 [tile_pool] summary: successful proof by k-induction.
+  SBY  1:57:07 [tile_pool] DONE (PASS, rc=0)
+  SBY  2:05:41 [list_reread] summary: successful proof by k-induction.
+  SBY  2:05:41 [list_reread] DONE (PASS, rc=0)
+
+The queue places hold because a buffer enters the queue only when its
+open wave closes, the pushes of one cycle land at distinct places, a new
+buffer comes from the free candidates, open and free buffers are never
+queued, and a pop shifts every place down by one. In the list, the places
+between ``done_pointer`` and ``fill_pointer`` name distinct slots that are
+not free and not the slot being filled, ``unfinished`` of each pair equals
+its held places, and every waiting place holds a word written since its
+last read, since the word is written at the burst's first beat and the
+macro model's written bit clears only at a read of the head slot in the
+cycle after its grant.
+
+Each chain was seen to fail on damaged copies, in a scratch folder:
+
+=============================  ===============================================  ==========================
+Task                           Damage                                           Result
+=============================  ===============================================  ==========================
+``pool_reservations``          issue rule allowing 13 buffers                   FAIL in the induction step
+``reread_counts``              release requested with no closed fill waiting    FAIL in the induction step
+``pool``, lemmas assumed       queue bound lowered to one wave                  FAIL at step 13
+``reread``, lemmas assumed     macro model's assertion inverted                 FAIL at step 26
+=============================  ===============================================  ==========================
+
+The four buffer-state tasks still pass with the issue rule damaged, as
+they should, since they do not depend on it. The last two rows show that
+the lemmas as assumptions do not cut the traces that the earlier damaged
+runs reached. The tile's whole-harness ``prove`` task (PDR) is left out of
+``make formal``, since ``queue`` proves its properties from ``count``,
+``facts`` and ``pool``; it stays in the harness file. Task ``reread_pdr``
+was removed, because with the lemmas its model would assume what it
+checks.
+
+Survivor 17 is harmless only with the macro's read-during-write behaviour
+as modelled: ``macros/fakeram_32x46.sv`` returns the old word in a cycle
+that also writes. The proof shows that every read finds a word written
+since the last read of its address, so the word that the mutant writes
+at a read is written again before it is read, and the read itself
+returns the stored word. A macro that returned the new word on a write
+would need the proof again.
+
 Open
 ----
 
-Survivors 6, 105, 93 and 17 remain open. For 6, 105 and 93 the one step
-left is the pool assertion of ``csl_recompact`` in the whole tile. Its
-invariants are written in task ``pool`` and hold for 19 cycles from
-reset, and the reservations alone follow from the buffer states in 8 s.
-The combined induction step did not finish in 20 minutes with Yices, and
-PDR stopped at 10 minutes without a result. Z3 was not tried. For 17 the
-invariants are written and hold for 40 cycles from reset, but the
-induction step did not finish in 20 minutes with Yices, and PDR did not
-converge either. The tile's ``prove`` task and the top's mutant check were
-not run again.
+The mutants check has not been run again since the proofs closed, so
+``mutants.csv`` still lists 6, 105, 93 and 17 as survivors; their answers
+are the proofs above. Whether the recompact harness's free environment
+covers every behaviour of the tile around it was argued when the harness
+was written and was not checked again here.

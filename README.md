@@ -199,16 +199,19 @@ with it).
 - Surviving mutants: a tile bench on the tile's own ports now checks every
   issue against a cycle reference of the issue rule and catches the mutant
   that made an issue one cycle late. The list macro's enable stuck at 1 is
-  proved harmless (`make formal`, task `take`). Four remain open: a
-  wave-buffer clock gate's clock inverted, the twelfth entry of the
-  closing-order queue (tile, and tile 3 at the top) and the list macro
-  written on every access. Harnesses with inductive invariants now prove
-  that no wave ever reaches the queue's twelfth place and that the
-  dispatch never stages a buffer while it is written, which answers the
-  first three, but that proof assumes the pool assertion of
-  `csl_recompact`, whose proof in the whole tile (task `pool`) and the
-  list macro's (task `reread`) stay undecided after 20 minutes each. `make
-  formal` therefore still fails (run record *Surviving mutants*).
+  proved harmless (`make formal`, task `take`). The other four are now
+  answered by proofs: a wave-buffer clock gate's clock inverted, the
+  twelfth entry of the closing-order queue (tile, and tile 3 at the top)
+  and the list macro written on every access. Harnesses with inductive
+  invariants prove that no wave ever reaches the queue's twelfth place and
+  that the dispatch never stages a buffer while it is written (task
+  `queue`), the pool assertion of `csl_recompact` in the whole tile (task
+  `pool`), and that every read of a list macro finds a word written since
+  its last read (task `reread`). Each of the last two is split into lemma
+  tasks proved in turn, and `make formal` passes all fifteen tasks in 646 s
+  (run record *Surviving mutants*, Lemma tasks). Survivor 17 is harmless
+  only with the macro model's old word on a read during a write. The
+  mutants check has not run again since, so it still lists the four.
 - The wave-buffer assertion in `csl_recompact` fires in the four-state
   simulation while the reset pipeline is still unknown, before reset; the
   reset check itself passes.
