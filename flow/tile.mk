@@ -95,10 +95,11 @@ tile-route: tile-groute $(TILE_DIR)/8_route.odb
 # changed cells legalised with their nets' wires removed. The ECO's route
 # then routes them and repairs what the detailed route left, stepped from
 # the first row of the router's schedule, bounded by ROUTE_MINUTES if set.
-$(TILE_DIR)/9_eco_cells.sha: $(TILE_DIR)/8_route.odb flow/tile/eco.tcl flow/tile/mend_hold.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
+$(TILE_DIR)/9_eco_cells.sha: $(TILE_DIR)/8_route.odb flow/tile/eco_extract.tcl flow/tile/eco.tcl flow/tile/mend_hold.tcl \
+  $(TILE_LOAD) $(TILE_SDC) tile-always
 	$(tile_checksum)
 $(TILE_DIR)/9_eco_cells.odb: $(TILE_DIR)/9_eco_cells.sha
-	$(call tile_run,9_eco_cells,$(TILE_OPENROAD) flow/tile/eco.tcl)
+	$(call tile_run,9_eco_cells,$(TILE_OPENROAD) flow/tile/eco_extract.tcl && $(TILE_OPENROAD) flow/tile/eco.tcl)
 $(TILE_DIR)/9_eco.sha: $(TILE_DIR)/9_eco_cells.odb flow/tile/route.tcl flow/tile/route_resume.tcl flow/tile/route_stage.sh $(TILE_LOAD) $(TILE_SDC) tile-always
 	$(tile_checksum)
 $(TILE_DIR)/9_eco.odb: $(TILE_DIR)/9_eco.sha

@@ -112,12 +112,12 @@ top-route: top-groute $(TOP_DIR)/8_route.odb
 # the changed nets and what the route stage left, capped as that stage is.
 # It is not yet in the chain to the final database, which the first signoff
 # run of the top read straight from the route.
-$(TOP_DIR)/9_eco.sha: $(TOP_DIR)/8_route.odb flow/top/eco.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_TILE_VIEWS) top-always
+$(TOP_DIR)/9_eco.sha: $(TOP_DIR)/8_route.odb flow/top/eco_extract.tcl flow/top/eco.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_TILE_VIEWS) top-always
 	@mkdir -p $(TOP_DIR)/logs
 	@{ sha256sum $(filter-out top-always,$^); echo "ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(TOP_DIR)/9_eco.odb: $(TOP_DIR)/9_eco.sha
-	$(call top_run,9_eco,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_OPENROAD) flow/top/eco.tcl)
+	$(call top_run,9_eco,$(TOP_OPENROAD) flow/top/eco_extract.tcl && ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_OPENROAD) flow/top/eco.tcl)
 top-eco: $(TOP_DIR)/9_eco.odb
 
 # Fill, the final database, DEF, netlist and parasitics

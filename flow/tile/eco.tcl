@@ -23,10 +23,8 @@ set_placement_padding -global -left 1 -right 1
 set block [ord::get_db_block]
 puts "eco: reading $out/8_route.odb, [llength [$block getInsts]] cells"
 
-# Extract the routed wires and time from the written parasitics, which
-# read as signoff does where timing straight after extraction did not
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/reports/eco_before.spef
+# Time from the parasitics of flow/tile/eco_extract.tcl, which read as
+# signoff does where timing straight after extraction did not
 foreach corner {slow fast} {
   read_spef -corner $corner $out/reports/eco_before.spef
 }

@@ -9,11 +9,8 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 puts "eco: reading $out/8_route.odb, [llength [$block getInsts]] instances"
 
-# Extract the routed wires and time from the written parasitics, which
-# read as signoff does where timing straight after extraction did not
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/reports/eco_before.spef
+# Time from the parasitics of flow/top/eco_extract.tcl, which read as
+# signoff does where timing straight after extraction did not
 foreach corner {slow fast} {
   read_spef -corner $corner $out/reports/eco_before.spef
 }
@@ -94,6 +91,7 @@ if {$antenna_nets > 0} {
 write_db $out/9_eco.odb
 
 # Timing after the ECO
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/reports/eco_after.spef
 foreach corner {slow fast} {
