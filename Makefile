@@ -86,3 +86,9 @@ pictures: build/csl_top/4_place.odb build/csl_tile/4_place.odb
 	$(PYTHON_EXE) scripts/render_layout.py build/pictures/top.txt runs/top_placement.png
 	ODB=build/csl_tile/4_place.odb BOXES=build/pictures/tile.txt openroad -no_init -exit scripts/dump_layout.tcl
 	$(PYTHON_EXE) scripts/render_layout.py build/pictures/tile.txt runs/tile_placement.png
+
+# Routed tile from its GDS, whole and a 12 x 4.4 um window
+.PHONY: tile-pictures
+tile-pictures: build/csl_tile/final.gds
+	$(PYTHON_EXE) scripts/render_gds.py build/csl_tile/final.gds runs/tile_routed.png
+	$(PYTHON_EXE) scripts/render_gds.py build/csl_tile/final.gds runs/tile_routed_window.png --window 130,44,142,48.4

@@ -37,7 +37,10 @@ R6   high     Shipped fakeram views charge 3.2 mW per      Signoff reads a run-t
               locked ``macro_mw``.                         power.
 R7   medium   Tile budgets did not add up with the top's,  The top's tree clocks tile registers within  Flat timing across the hierarchy at SS and
               and no target bounded the tile clock offset  30 ps of its mean arrival. Tile budgets are  FF, and the skew script at port registers.
-              (85 ps seen).                                the top's plus 50 ps plus 30 ps.             Not run yet (clock tree).
+              (85 ps seen).                                the top's plus 50 ps plus 30 ps.             Both ran on pass 4 and miss (listed in
+                                                                                                        ``signoff/pending``); the tile's own
+                                                                                                        footprint register sits 62.5 ps early at
+                                                                                                        SS and 41.9 ps late at FF (pass 7).
 R8   medium   ``cells = 50000`` (tile) and ``28000`` (top) No change: the cell counts are estimates     First synthesis: cells per unit and level
               read as a relaxation.                        that choose ``MATERIALS``, not bars. The     in ``runs/``. Floorplan check in CI.
                                                            floorplan check holds 54% and reports the

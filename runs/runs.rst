@@ -28,7 +28,17 @@ resistance-aware route (56). Run 57 resumed from run 54 and stopped with
 DRT-1231 half-way through its incremental pass; its DRC figure is the
 count at 30% of that pass. Runs 58 and 59 resumed from run 54 with the
 pins of run 57 rerouted, and stopped on DRT-1231 in row 11. Runs 60 to 64
-are one run that resumed from there, ended by its time bound.
+are one run that resumed from there, ended by its time bound. Run 65 is the
+ECO's cell stage with the global route stage's hold mending, whose slacks
+were read 10^12 too large, before that fix (a star: the state of the
+commit named, less its later changes); run 66 is the ECO's route of a cell
+stage that extracted its own wires before writing them back, stopped at
+80% of its incremental pass with the count shown. Run 67 is the cell
+stage as committed, timed with its rerouted nets estimated, and run 68 its
+route's incremental pass, ended by its time bound. Run 69 is signoff's
+whole run on the route handed to the ECO (run 64's route, finished
+without the ECO); its DRC column is signoff's routing count, and its DRC
+deck passes.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
@@ -97,6 +107,11 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 62   tile        4640dc9   row 12      --         --          --      --         189     79,107      tile_backend
 63   tile        4640dc9   row 13      --         --          --      --         91      79,107      tile_backend
 64   tile        4640dc9   row 14      --         --          --      --         32      79,107      tile_backend
+65   tile        8e262d9*  eco cells   -95.3      -28.3       -10.7   --         --      --          tile_backend
+66   tile        af4a92a*  eco incr    --         --          --      --         4344420 81,262      tile_backend
+67   tile        af4a92a   eco cells   -60.8      -0.8        -19.9   0          --      81,262      tile_backend
+68   tile        af4a92a   eco incr    --         --          --      --         27746   81,262      tile_backend
+69   tile        af4a92a   signoff     -184.3     -262.6      -37.2   --         18      76,731      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

@@ -619,6 +619,167 @@ flow: the detailed route of pass 7 rests on the present global route, and
 a change to the stage starts that route again. The full route is the
 change for the tile's next rebuild.
 
+Pass 7: the ECO through its route
+---------------------------------
+
+The route stopped at 32 violations after row 14 was handed to the ECO
+rather than resumed, because every resume first pays an incremental pass
+of about 45 minutes that adds some 2,000 M1 and M2 spacing violations, and
+the ECO's own route pays the same pass. ``make tile-route
+TILE_ROUTE_ITERATIONS=14 ROUTE_RESUME=1`` writes ``drt_step.odb``, whose
+next row is 15, as ``8_route.odb`` without a pass of the router (34 s). The
+ECO is now two stages: ``9_eco_cells`` (``flow/tile/eco.tcl``) repairs
+timing on the extracted wires, legalises the new and resized cells,
+removes the wires of every net that changed and guides them, and
+``9_eco`` routes that database with the resumed route's stepping
+(``ROUTE_STAGE=eco``, the same DRT-1231 handling and ``ROUTE_MINUTES``).
+
+The first run of the cell stage showed what the hold mending had done all
+along::
+
+  eco: after the second setup repair, setup WNS -30.8 ps, TNS -2089.8 ps, hold WNS -52.4 ps
+  hold: round 1, 591 endpoints under 5 ps, 591 delay cells
+  eco: 591 delay cells from the second hold mending, setup WNS -95.3 ps, TNS -28253.2 ps, hold WNS -10.7 ps
+
+Every miss got a cell. The mending read both slacks through
+``sta::time_sta_ui``, but ``get_property`` already gives them in ps, so
+each came out 10^12 times too large: the miss asked for the largest cell
+and the setup guard saw only the sign of the setup slack. An HB4xp67
+(about 100 ps at the slow corner) went on every endpoint with positive
+setup slack. This, and not the delay tables, is what took setup from
+-28.0 to -105.7 ps in the earlier trials. The ECO's mending
+(``flow/tile/mend_hold.tcl``) reads the slacks as they are. The global
+route stage's copy (``flow/tile/hold.tcl``) keeps the fault until the
+tile's next rebuild, because the present route rests on that stage.
+
+The run also showed how much the ECO disturbed. It freed every cell whose
+cell name changed, so each threshold swap was legalised with padding,
+moved, and had its nets rerouted, clock nets of swapped registers
+included. The kit's threshold flavours of a cell differ only in the
+implant layer (the R, L and SL abstracts of all 212 cells match but for
+it), so a swap now keeps its place and wires. The ECO compares each
+cell's footprint and connections before and after: new and resized cells
+are freed, and the old and new nets of every pin whose net changed are
+rerouted. Pin swaps, which keep the cell, were not rerouted before, which
+would have left wires on the wrong pins. Compared with the routed
+database, the cell stage added 2,155 cells, resized 1,025, swapped 846
+threshold flavours in place and moved 440 cells, none of them with an
+unchanged footprint; 6,634 nets were rerouted.
+
+``global_route -end_incremental`` on those nets spent over 40 minutes in
+its congestion rounds (``FastRouteCore::mazeRouteMSMD`` in every stack
+sample) and was stopped. A full route with the global route stage's
+settings skips every net that has wires and guided the 6,634 nets in 4.4
+minutes (101,802 um, no overflow).
+
+The ECO's route then counted 4.3 million violations at 80% of its
+incremental pass, spread evenly over the tile, at 46 GB, and was
+stopped. The cell stage had extracted the routed wires before its
+changes, and extraction rewrites the wires of the database it reads; the
+database that the stage wrote back held 1.1 million wire items against
+6.4 million in ``8_route.odb`` (``net18907``, which the ECO did not touch:
+75 items and 370 um against 369 items and 768 um). The parasitics are now
+extracted in a run of their own (``flow/tile/eco_extract.tcl``), and the
+cell stage reads the SPEF. The top's ECO stage had the same order, which
+is the likely reason its route never finished; it has the same change.
+Its extraction, run alone on pass 5's routed top, writes the SPEF; the
+top's ECO itself has not run since.
+
+With the wires kept, the cell stage gave (``make tile-eco THREADS=14
+TILE_ROUTE_ITERATIONS=14``, commit af4a92a, 712 s)::
+
+  eco: before, setup WNS -185.0 ps, TNS -263461.1 ps, hold WNS -37.2 ps
+  eco: after setup repair, setup WNS -30.8 ps, TNS -4119.9 ps, hold WNS -55.4 ps
+  hold: round 1, 524 endpoints under 5 ps, 350 delay cells
+  eco: after the second setup repair, setup WNS -30.8 ps, TNS -2100.9 ps, hold WNS -52.4 ps
+  hold: round 1, 584 endpoints under 5 ps, 179 delay cells
+  eco: 179 delay cells from the second hold mending, setup WNS -30.8 ps, TNS -2100.9 ps, hold WNS -35.7 ps
+  eco: done, setup WNS -60.8 ps, TNS -828.0 ps, hold WNS -19.9 ps, on the extracted wires with the changed nets estimated
+
+The last line times the changed nets on the global route's estimate. Its
+worst setup paths are ``id_data`` inputs to the footprint register (-60.8
+to -19.3 ps) and one ``l1_in`` input (-29.1 ps); its worst hold path is a
+match-stage register to a wave-buffer entry (-19.9 ps). Hold repair
+itself (``repair_timing -hold``) added 1,494 HB4xp67 while its summary
+line reported one buffer; the area column (+1.1%) and the database agree
+with the larger figure.
+
+The mending's guard now works as meant, and what is left on the
+``id_data`` inputs is the window of the footprint register's clock. At
+``id_data[48]`` the reference register of the port budgets (a wave-buffer
+entry behind a clock gate) sees the clock at 469.0 ps at the slow corner
+and 220.3 ps at the fast one, the footprint register at 406.5 ps and
+262.2 ps. Its branch of the tree (``delaybuf_19_clk``, a long wire, then
+six buffer levels) has more wire and fewer gates than the gated branches,
+so it is early where gates are slow and late where they are fast: 62.5 ps
+of setup lost at the slow corner and 41.9 ps of hold at the fast one. No
+delay cell fits that window, since each costs about twice at the slow
+corner what it gives at the fast one. The fix belongs in the clock tree
+(the same gate depth for the footprint register as for the gated
+registers), at the tile's next rebuild.
+
+The ECO's route (``9_eco``, ``ROUTE_MINUTES=100``) ran its incremental
+pass in 55.7 minutes at up to 37 GB and counted 27,746 violations, most of
+them around the 6,634 rerouted nets; the time bound then stopped it with
+row 3 next in ``build/csl_tile/eco_snapshots/drt_step.odb``. The earlier
+stepped route took 25,832 violations to 339 in rows 3 to 9, about six
+hours.
+
+Signoff on the route handed to the ECO
+--------------------------------------
+
+To see what the layout checks make of a nearly clean route before the
+ECO's route is done, the route stage's database (32 router violations, no
+ECO) was finished in a copy of the tree at commit af4a92a, with
+``flow/tile/finish.tcl`` on it as the ECO's database (4.2 minutes,
+336,493 fill cells) and the GDS streamed as ``make tile-gds`` does, and
+the whole ``signoff run signoff/csl_tile.toml -j 14 --record`` was run on
+it (37 minutes)::
+
+  SIGNOFF FAIL csl_tile (not signed off): 19 passed; failed: drc, clocks; open: routing, ir, lvs, slack, electrical
+
+DRC and the clock checks failed only on their pending rows, which no
+longer had anything under them; both rows were removed, and ``signoff run
+--only drc,clocks`` on the same database confirms it (below). The deck
+ran on 52 of the tile's 260 windows, and 59,536 markers lie in the 12
+rule classes that stock blocks break too. LVS traces only the router's
+two shorts. The static drop passes on VDD and reads 0.634% on VSS (4.44
+mV in the bottom row), against 3.04% and 2.94% with the first grid. The
+figures are in ``runs/signoff.csv``.
+
+=====================  =====================================  ==========================================
+Check                  Pass 3, first router pass (run 27)     Pass 7, route handed to the ECO
+=====================  =====================================  ==========================================
+routing                52,445 router violations               18 in signoff's count, 2 of them shorts
+drc                    341 violations of 13 rules             pass
+lvs                    2,024 shorts                           2 shorts
+setup, SS              -448.7 ps, 5,544 endpoints             -184.3 ps, 6,308 endpoints
+hold, FF               -31.9 ps, 282 endpoints                -37.2 ps, 632 endpoints
+clocks                 skew 56.6 ps, slew 131.9 ps            pass
+ir                     3.04% VDD, 2.94% VSS                   pass VDD, 0.634% VSS
+electrical             968 SE pins over, 12 drivers           1,131 pins over (clock gates' SE), 1 driver
+power                  33.2 mW                                34.3 mW
+=====================  =====================================  ==========================================
+
+The routing markers and both shorts sit within 2 um of (183, 68) um, among
+the clock nets of the wave-buffer gates. The setup and hold figures are
+the route stage's, without the ECO's repairs; the hold misses are the
+wave buffers' scan inputs, which the ECO's mending covers. The worst slew
+is on the scan-enable nets of the wave-buffer clock gates, which the
+ECO's design-rule repair buffers with ``scan_en`` free (67 nets).
+
+.. image:: tile_routed.png
+
+The routed tile of this run from its GDS, M2 to M6 (``make
+tile-pictures``); M6 carries both the supply straps and most of the long
+signal wire, so it covers the picture at this scale. A 12 x 4.4 um window
+at (130, 44) um shows the layers apart, with the M5 and M6 straps:
+
+.. image:: tile_routed_window.png
+
+All passes
+----------
+
 ============  ==========  ==========  ==========  =========  =============
 Pass, stage   Setup WNS   Setup TNS   Hold WNS    Overflow   Cells, util
 ============  ==========  ==========  ==========  =========  =============
@@ -648,6 +809,9 @@ Pass, stage   Setup WNS   Setup TNS   Hold WNS    Overflow   Cells, util
 7 stepped 9   --          --          --          --         339 violations
 7 stepped 14  --          --          --          --         32 violations
 7 groute C    -164.8 ps   -62.0 ns    -23.0 ps    0          79,107 (trial)
+7 eco cells   -60.8 ps    -0.8 ns     -19.9 ps    --         81,262
+7 eco incr    --          --          --          --         27,746 violations
+7 signoff     -184.3 ps   -262.6 ns   -37.2 ps    --         76,731
 ============  ==========  ==========  ==========  =========  =============
 
 The signoff row is signoff's own timing run on the capped route, with hold
@@ -655,4 +819,7 @@ at the fast corner; the other rows are the flow's reports at the slow
 corner (hold at both corners from the clock tree on). Row *7 stepped 9*
 is the route resumed by steps, after row 9 of the router's schedule, and
 row *7 stepped 14* the same route after row 14; row *7 groute C* is the trial with a full route after the hold repair, which
-is not in the flow.
+is not in the flow. Row *7 eco cells* is the ECO's cell stage with its
+rerouted nets estimated, *7 eco incr* its route's incremental pass, and
+*7 signoff* signoff's own run on the route handed to the ECO, before the
+ECO.

@@ -13,26 +13,25 @@ tiles and holds the AXI4-Lite registers. The target is ASAP7 at 1.2 GHz.
 ![Top level after placement with the routed tile's 257.040 um outline (make top-place, commit 74330d4): eight tiles (blue), the bank spine (orange, red edge = pins), list macros (green), the top's own cells (grey) and pins (red)](runs/top_placement.png)
 
 **Status: not signed off.** The RTL passes its testbench, mutant and
-coverage checks at both levels, and is frozen. Both levels have been taken
-to GDS by `make`: the tile with the flow of commit 58d2ad1, on a detailed
-route stopped after the router's first pass (52,445 violations left), and
-the top on that tile's views, last with the grid and routing of commit
-5fcbc44 (pass 5), routed to 47 violations. The tile with the present grid,
-cell padding and resistance-aware routing (pass 7, commit aa310dc) reached
--194.9 ps at global route. Its detailed route goes on over sessions: after
-82,656 and 23,435 violations in the router's first two passes, the route
-stage, resumed and stepped straight into the router's repair passes,
-took it to 339 violations after row 9 of the router's schedule and, once
-the resume handled pins without access points (DRT-1231, commit 4640dc9),
-to 32 after row 14, where it stopped at its time bound. It is not
-finished. The tile's whole `signoff run` gives SIGNOFF OPEN.
-The top's whole `signoff run` has not been recorded: on pass 4 its DRC ran
-out of memory on the grid's via violations, and LVS alone did too. On pass 5
-(new grid) DRC ran to its end alone; the checks were run in groups of their
-own (see Open items). Flat timing, port-register skew, the SLVT
-share and the scan shift simulation have run on the whole die. No clean
-routed database exists at either level. The figures below come from the
-commits and runs named in each row; the run records are in `runs/`.
+coverage checks at both levels, and is frozen; `make formal` now proves
+the four surviving mutants harmless. The tile of pass 7 (present grid,
+cell padding, resistance-aware routing, commit aa310dc) was routed by
+steps to 32 router violations and handed to the timing ECO. Finished
+without the ECO (commit af4a92a), signoff's whole run on it passes DRC
+and the clock checks, traces only the router's two shorts in LVS, reads
+18 routing markers in one 2 um spot, passes the static drop on VDD (VSS
+0.634% against 0.5%) and misses setup by 184.3 ps and hold by 37.2 ps,
+which the ECO is there to repair (run 69). The ECO's cell stage takes the
+extracted tile to -30.8 ps setup and -35.7 ps hold; its route counted
+27,746 violations after its incremental pass and stopped at its time
+bound, to be resumed. The top was last built on the views of the tile's
+pass 3, with the grid and routing of commit 5fcbc44 (pass 5), routed to 47
+violations; its whole `signoff run` has not been recorded, because DRC and
+LVS ran out of memory, and its checks ran in groups of their own (see
+Open items). Flat timing, port-register skew, the SLVT share and the scan
+shift simulation have run on the whole die. No clean routed database
+exists at either level. The figures below come from the commits and runs
+named in each row; the run records are in `runs/`.
 
 ## Targets and results
 
@@ -49,14 +48,14 @@ commits and runs named in each row; the run records are in `runs/`.
 | Tile shape | near-square, 54% start | 257.040 x 93.6 um, 44.0% | `make tile-floorplan`, commit 56f52a0 (miss) |
 | Top outline | | 716.632 x 424.080 um | `make top-floorplan`, commit 74330d4 |
 | Channels | at most 10 um | 9.936 um | `make top-floorplan`, commit 53ad57d |
-| Tile setup and hold, routed | no violation | -448.7 ps at SS (5,544 endpoints), hold -31.9 ps at FF, on the route stopped after its first pass | `signoff run --only timing`, tile database of commit 58d2ad1 (miss) |
-| Tile port-register skew | 41.7 ps | 56.6 ps, 2 of 1,790 registers over | as above (miss) |
-| Tile clock-pin slew, TT | 60 ps | 131.9 ps, 28 of 18,724 pins over | as above (miss) |
-| Tile static IR drop | 0.5% | 3.04% VDD, 2.94% VSS on the first grid; 0.389% and 0.428% on the present grid in a trial on the same cells and wires | `signoff run --only layout` and `--only power,ir`, tile database of commit 58d2ad1 with the grid of commit 56f52a0 (estimate) |
+| Tile setup and hold, routed | no violation | setup -184.3 ps at SS (6,308 endpoints), hold -37.2 ps at FF (632 endpoints, the wave buffers' scan inputs), on the route handed to the ECO, without its repairs; the ECO's cell stage reads -30.8 ps and -35.7 ps on the extracted wires (-60.8 and -19.9 ps with its rerouted nets estimated) | `signoff run`, run 69, tile of pass 7 at commit af4a92a; `make tile-eco`, commit af4a92a (miss) |
+| Tile port-register skew | 41.7 ps | pass | `signoff run`, run 69, commit af4a92a |
+| Tile clock-pin slew, TT | 60 ps | pass | as above |
+| Tile static IR drop | 0.5% | VDD passes, VSS 0.634% (4.44 mV in the bottom row); 3.04% and 2.94% on the first grid | `signoff run`, run 69, commit af4a92a (miss) |
 | Tile global route, present grid, padding and resistance-aware routing | no overflow, timing met | 0 overflow; setup -194.9 ps (TNS -99.4 ns), hold -48.0 ps after design rule and hold repair; first route -43.7 ps (pass 6: -485.6 ps, TNS -679.9 ns) | `make tile-groute`, commit aa310dc (miss) |
 | Top clock tree, placed | tiles within 30 ps of the mean | +13.4 ps at SS, +2.7 ps at FF; mean insertion 781 ps | `make top-cts`, commit 8bb371f |
 | Tile registers against the top's mean, routed (review R7) | within 30 ps at SS and FF | tile means -46.4 to +87.0 ps at SS (5 of 8 tiles over) and -33.5 to +42.2 ps at FF (2 over) | `make top-port-skew`, top database of commit 2b5b555 (miss) |
-| Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); resumed again: 3,223 counted, 552 after row 10, stopped by DRT-1231 in row 11; resumed once more: 2,351 counted (42.5 min), then 432, 189, 91 and 32 after rows 11 to 14 (47 to 14 min a row, 40.2 GB peak), stopped at its time bound with its database kept | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1` with `ROUTE_MINUTES` of 270 at commit f11d027, 265 at fd15b30 and 160 at 4640dc9 (miss) |
+| Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); resumed again: 3,223 counted, 552 after row 10, stopped by DRT-1231 in row 11; resumed once more: 2,351 counted (42.5 min), then 432, 189, 91 and 32 after rows 11 to 14 (47 to 14 min a row, 40.2 GB peak), stopped at its time bound with its database kept; handed to the ECO at that count; the ECO's route of its 6,634 changed nets counted 27,746 after its incremental pass (55.7 min, 37 GB) and stopped at its time bound with row 3 next | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1` with `ROUTE_MINUTES` of 270 at commit f11d027, 265 at fd15b30 and 160 at 4640dc9; `make tile-route TILE_ROUTE_ITERATIONS=14 ROUTE_RESUME=1` and `make tile-eco THREADS=14 TILE_ROUTE_ITERATIONS=14 ROUTE_MINUTES=100` at af4a92a (miss) |
 | Tile global route, full route after the hold repair (trial) | no overflow, timing met | 0 overflow; setup -164.8 ps (TNS -62.0 ns), hold -23.0 ps; M6 at 64% of its adjusted capacity against 91% after the stage's incremental route | the tile's global route stage with that one change, in a copy of the tree at commit 5cffe9e, one thread (trial, not in the flow) |
 | Top global route | no overflow | 61 tracks in 59 gcells at the south end of the spine; setup -424.8 ps (pass 4: 68 tracks, -596.3 ps) | `make top-groute`, commit 5fcbc44 (miss) |
 | Top detailed route | no violation | 47 after ten router passes, all in the inner channel of tile row 0's banks (pass 4: 17) | `make top-route`, commit 5fcbc44 (miss) |
@@ -67,8 +66,8 @@ commits and runs named in each row; the run records are in `runs/`.
 | Top drop estimate, tiles fed along their pin straps | | tiles 8.4 mV as the solver feeds them (at each pin rectangle's centre), 0.2 mV with the straps in 2.72 um pieces; list macros 6.9 mV, top cells 6.5 mV (0.2 activity, 0.63 V) | `make top-drop-estimate SPLIT_PINS=2.72` on pass 5's clock-tree cells, commit bc5ed90 (estimate) |
 | SLVT share | at most 28% of cells | tile 0% of 77,749 cells (65,332 RVT, 12,417 LVT), utilization 60.0%; top 0% of 41,423; die 0% of 663,415 | `scripts/check_vt.tcl` on the tile database of commit 58d2ad1 and `make top-vt` at commit 2b5b555 |
 | Scan shift | every chain shifts | tile 16 of 16 chains; top 136 of 136 (8 top chains and 128 tile chains) on its scan and final netlists | `make tile-scan-sim`; for the top, the script run by hand with the arguments of `make top-scan-sim`, commit e747b82 |
-| Tile DRC, LVS | clean | 341 violations of 13 rules; 2,024 shorts traced, on the route stopped after its first pass (52,445 router violations) | `signoff run` in full, tile database of commit 58d2ad1 (miss) |
-| Tile `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 19 checks pass (function, coverage, mutants, gate simulation, equivalence, structure, crossings, power, grid, placement, sdc and others); routing, IR, DRC, LVS, slack, clocks and electrical fail and are listed in `signoff/pending` | `signoff run signoff/csl_tile.toml --record`, commit 635ce36 on the tile database of commit 58d2ad1 |
+| Tile DRC, LVS | clean | DRC passes (52 of 260 windows, stock classes of error not judged); LVS traces the router's 2 shorts | `signoff run`, run 69, tile of pass 7 handed to the ECO, commit af4a92a (LVS miss) |
+| Tile `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL as run: 19 checks pass; DRC and clocks failed only on their stale pending rows, since removed and confirmed by `--only drc,clocks`; routing, IR, LVS, slack and electrical are open in `signoff/pending` | `signoff run signoff/csl_tile.toml -j 14 --record`, run 69, commit af4a92a on the route handed to the ECO |
 | Top `signoff run` | SIGNOFF PASS | whole run not recorded. Pass 5, in runs of its own: DRC ran to its end (36 min, 7.9 GB; 18 rules fail, 12,193 of the markers in the grid's V6 arrays, since respaced), IR 2.28% and 2.12%, setup -504.4 ps at SS and hold -177.7 ps at FF, port-register skew 193.1 ps, 918 slew and 32 capacitance violations; parasitics, corners, exceptions, constraints and sdc pass. Pass 4 (function, coverage, mutants, gate simulation 20 of 20, equivalence, structure, crossings, placement, grid, power, macros pass; LVS stopped at 40 GB) | pass 5: top database of commit 5fcbc44; pass 4: commits e747b82 and 716b9f2 on the top database of commit 2b5b555; each miss in `signoff/pending` |
 | Landing checks | `make ci` passes | pass in 14 min 28 s (868 s) on a clean clone with an empty home, coverage and the tile bench included | `.ci/run`, commit 8febd9b |
 
@@ -101,10 +100,12 @@ commits and runs named in each row; the run records are in `runs/`.
   violations in its incremental pass, which the next row clears in about
   48 minutes, so a resume spends about an hour and a half before it gains.
   The cause in the written or the read database has not been found. The
-  route after row 14 is `drt_step.odb` with row 15 next. Since the ECO's own
-  route pays the same incremental pass, a route ended from that database
-  with its 32 violations and then the ECO would pay it once for both; that
-  has not been tried.
+  route after row 14 was handed to the ECO with its 32 violations (`make
+  tile-route TILE_ROUTE_ITERATIONS=14 ROUTE_RESUME=1` writes the snapshot
+  as `8_route.odb` without a pass), so that the incremental pass is paid
+  once for both. Every later `make` of the tile must keep
+  `TILE_ROUTE_ITERATIONS=14`, or the route stage starts again from the
+  global route.
 - The global route that pass 7's detailed route rests on has M6 at 91% and
   M5 at 75% of their adjusted capacity, because the incremental route after
   the hold repair rerouted 37,328 nets one at a time with the resistance
@@ -113,22 +114,34 @@ commits and runs named in each row; the run records are in `runs/`.
   against -48.0 ps) in a trial; it is the change for the tile's next
   rebuild and is not in the flow, since it would start the present route
   again.
-- The tile's timing ECO (`flow/tile/eco.tcl`) has not run through on a
-  routed pass 7; its route is now stepped like the resumed route. Its
-  repairs, tried on the route after row 9 with extracted wires, took setup
-  from -183.7 ps to -28.0 ps (the worst path left is `disp_ready` to the
-  dispatch skid register). Hold mending then cost setup again (-105.7 ps
-  at -13.2 ps hold), and the second setup repair brought hold back to
-  -52.0 ps, on the `id_data` inputs to the footprint register: that
-  register's clock arrives 62 ps before the tile's mean at the slow corner
-  and 43 ps after it at the fast corner, and the mending's HB4xp67 takes
-  103 to 108 ps at the slow corner against the 72 ps its setup guard
-  assumes (run record *Tile back end*, The ECO's repairs on the route
-  after row 9). The guard now takes each delay cell's slower edge at the
-  slow corner (commit 1efb548); the ECO has not run with it, and the
-  register's clock balance is not changed. The ECO's route does not yet
-  handle DRT-1231. Setup repair at global route crashed OpenROAD in its
-  buffer-removal move, which the ECO leaves out.
+- The tile's timing ECO runs in two stages: `9_eco_cells` repairs timing
+  on the extracted wires and writes the changed cells with their nets'
+  wires removed and guided, and `9_eco` routes them with the resumed
+  route's stepping, `ROUTE_MINUTES` and DRT-1231 handling. Its first runs
+  found three faults, now fixed (run record *Tile back end*, The ECO
+  through its route). The hold mending read its slacks 10^12 too large,
+  so it put an HB4xp67 on every hold miss with positive setup slack; this,
+  not the delay tables, cost the earlier trials their setup. The ECO freed
+  every threshold swap and left pin swaps unrouted; swaps now keep their
+  place and wires, and every pin whose net changed is rerouted.
+  Extraction rewrote the wires of the database that the ECO then wrote
+  back (1.1 million wire items against 6.4 million), and the route counted
+  4.3 million violations; the parasitics are now extracted in a run of
+  their own, at the top as well (there the extraction alone was run, on
+  pass 5's routed top). The global route
+  stage's copy of the mending (`flow/tile/hold.tcl`) keeps the slack fault
+  until the tile's next rebuild, since the present route rests on it. The
+  ECO's cell stage takes the extracted tile to -30.8 ps setup and -35.7 ps
+  hold. What stays is the `id_data` window: the footprint register's
+  clock arrives 62.5 ps before the budgets' reference register at SS and
+  41.9 ps after it at FF, because its branch of the tree has more wire and
+  fewer gates than the gated branches, so no delay cell fits. The fix is
+  that register's place in the clock tree at the next rebuild. The ECO's
+  route stopped at its time bound after its incremental pass (27,746
+  violations, row 3 next); `make tile-eco THREADS=14
+  TILE_ROUTE_ITERATIONS=14 ROUTE_RESUME=1 ROUTE_MINUTES=...` goes on.
+  Setup repair at global route crashed OpenROAD in its buffer-removal
+  move, which the ECO leaves out.
 - The tile starts at 44% utilization, not the planned 54%, because at 54% it
   grew to 72% and did not route. The miss is listed in `signoff/pending`,
   and the CI floorplan check reports it as a listed miss. The tile is 2.7
@@ -231,12 +244,13 @@ counts as signed off.
 | `make ci` | the landing checks: testbench, mutants and coverage at both levels, the tile flow through placement with its floorplan check, and `signoff run --early` on both levels |
 | `make tile-place`, `make top-place` | one level through placement; every stage reruns only when the content of its inputs changes |
 | `make tile-route`, `make top-route` | scan, clock tree, global and detailed routing (the tile's route takes longer than a session; `TILE_ROUTE_ITERATIONS` caps it and `ROUTE_RESUME=1` resumes it from its last database, within `ROUTE_MINUTES`) |
+| `make tile-eco` | timing ECO on the routed tile and its route, before fill and the final database |
 | `make top-eco` | timing ECO on the routed top (not in the chain to the final database yet) |
 | `make flat`, `make top-checks` | flat timing of the die; scan shift through every chain, port-register skew and the SLVT share |
 | `make signoff` | every level to GDS, then `signoff run`, flat timing, port-register skew, the SLVT share and the reset simulation (not yet run through) |
 | `make model` | the cycle model that sized the wave storage |
 | `make formal`, `make formal-bounded` | proofs for mutants that the benches cannot catch; the tile's wave-storage checks over the first cycles after reset |
-| `make pictures` | the layout pictures in `runs/` |
+| `make pictures`, `make tile-pictures` | the layout pictures in `runs/`, placed and (tile) routed |
 
 The test command is `make ci`, which `.ci/run` calls. Set `THREADS` to pin
 the thread count of the flow (4 by default).
