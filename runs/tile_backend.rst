@@ -740,8 +740,12 @@ it (37 minutes)::
 
 DRC and the clock checks failed only on their pending rows, which no
 longer had anything under them; both rows were removed, and ``signoff run
---only drc,clocks`` on the same database confirms it (below). The deck
-ran on 52 of the tile's 260 windows, and 59,536 markers lie in the 12
+--only drc,clocks`` on the same database confirms it::
+
+  PASS  drc          3 of 3 items passed, 349 s
+  PASS  clocks       10 of 10 items passed, 1957 s
+
+The deck ran on 52 of the tile's 260 windows, and 59,536 markers lie in the 12
 rule classes that stock blocks break too. LVS traces only the router's
 two shorts. The static drop passes on VDD and reads 0.634% on VSS (4.44
 mV in the bottom row), against 3.04% and 2.94% with the first grid. The
@@ -760,6 +764,13 @@ ir                     3.04% VDD, 2.94% VSS                   pass VDD, 0.634% V
 electrical             968 SE pins over, 12 drivers           1,131 pins over (clock gates' SE), 1 driver
 power                  33.2 mW                                34.3 mW
 =====================  =====================================  ==========================================
+
+The project's own scripts on the same database: the scan shift passes
+all 16 chains of the final netlist, and the SLVT share is 0%::
+
+  16 passed, 0 failed
+  check_vt: PASS csl_tile SLVT share 0.0% of cells, limit 28%
+  check_vt: utilisation 59.4% (13779.2 um2 of cells and 69.3 um2 of taps in 23299.8 um2), 336493 fill cells
 
 The routing markers and both shorts sit within 2 um of (183, 68) um, among
 the clock nets of the wave-buffer gates. The setup and hold figures are

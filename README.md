@@ -26,9 +26,9 @@ extracted tile to -30.8 ps setup and -35.7 ps hold; its route counted
 27,746 violations after its incremental pass and stopped at its time
 bound, to be resumed. The top was last built on the views of the tile's
 pass 3, with the grid and routing of commit 5fcbc44 (pass 5), routed to 47
-violations; its whole `signoff run` has not been recorded, because DRC and
-LVS ran out of memory, and its checks ran in groups of their own (see
-Open items). Flat timing, port-register skew, the SLVT share and the scan
+violations; its whole `signoff run` has not been recorded, because its
+LVS runs out of memory (so did its DRC on pass 4), and its checks ran in
+groups of their own (see Open items). Flat timing, port-register skew, the SLVT share and the scan
 shift simulation have run on the whole die. No clean routed database
 exists at either level. The figures below come from the commits and runs
 named in each row; the run records are in `runs/`.
@@ -64,8 +64,8 @@ named in each row; the run records are in `runs/`.
 | L2 ready at the pins, placement | WNS at least -42 ps | +151.6 and +150.1 ps | `make top-place`, commit 53ad57d |
 | Top static IR drop | 1.9% | 2.28% VDD (16.0 mV at a tile), 2.12% VSS at 439.6 mW, each tile counted at 33.2 mW; 11.9% and 6.15% on the grid of pass 4 | `signoff run --only power,ir` on the top database of commit 5fcbc44 (miss) |
 | Top drop estimate, tiles fed along their pin straps | | tiles 8.4 mV as the solver feeds them (at each pin rectangle's centre), 0.2 mV with the straps in 2.72 um pieces; list macros 6.9 mV, top cells 6.5 mV (0.2 activity, 0.63 V) | `make top-drop-estimate SPLIT_PINS=2.72` on pass 5's clock-tree cells, commit bc5ed90 (estimate) |
-| SLVT share | at most 28% of cells | tile 0% of 77,749 cells (65,332 RVT, 12,417 LVT), utilization 60.0%; top 0% of 41,423; die 0% of 663,415 | `scripts/check_vt.tcl` on the tile database of commit 58d2ad1 and `make top-vt` at commit 2b5b555 |
-| Scan shift | every chain shifts | tile 16 of 16 chains; top 136 of 136 (8 top chains and 128 tile chains) on its scan and final netlists | `make tile-scan-sim`; for the top, the script run by hand with the arguments of `make top-scan-sim`, commit e747b82 |
+| SLVT share | at most 28% of cells | tile 0% of 76,731 cells (64,416 RVT, 12,315 LVT), utilization 59.4%; top 0% of 41,423; die 0% of 663,415 | `scripts/check_vt.tcl` on run 69's tile database (commit af4a92a) and `make top-vt` at commit 2b5b555 |
+| Scan shift | every chain shifts | tile 16 of 16 chains on run 69's final netlist; top 136 of 136 (8 top chains and 128 tile chains) on its scan and final netlists | `scripts/scan_shift_sim.py` with the arguments of `make tile-scan-sim`, commit af4a92a; for the top, the script run by hand with the arguments of `make top-scan-sim`, commit e747b82 |
 | Tile DRC, LVS | clean | DRC passes (52 of 260 windows, stock classes of error not judged); LVS traces the router's 2 shorts | `signoff run`, run 69, tile of pass 7 handed to the ECO, commit af4a92a (LVS miss) |
 | Tile `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL as run: 19 checks pass; DRC and clocks failed only on their stale pending rows, since removed and confirmed by `--only drc,clocks`; routing, IR, LVS, slack and electrical are open in `signoff/pending` | `signoff run signoff/csl_tile.toml -j 14 --record`, run 69, commit af4a92a on the route handed to the ECO |
 | Top `signoff run` | SIGNOFF PASS | whole run not recorded. Pass 5, in runs of its own: DRC ran to its end (36 min, 7.9 GB; 18 rules fail, 12,193 of the markers in the grid's V6 arrays, since respaced), IR 2.28% and 2.12%, setup -504.4 ps at SS and hold -177.7 ps at FF, port-register skew 193.1 ps, 918 slew and 32 capacitance violations; parasitics, corners, exceptions, constraints and sdc pass. Pass 4 (function, coverage, mutants, gate simulation 20 of 20, equivalence, structure, crossings, placement, grid, power, macros pass; LVS stopped at 40 GB) | pass 5: top database of commit 5fcbc44; pass 4: commits e747b82 and 716b9f2 on the top database of commit 2b5b555; each miss in `signoff/pending` |
