@@ -22,7 +22,12 @@ R2   medium   One dispatch port keeps pace only with at    The specification sta
               waves and stops the fills.                   waves).                                      cycles.
 R3   high     ``aclk`` at 1666.7 ps is not twice ``clk``   Both periods come from one variable, 833.3   ``signoff run --only timing`` in ``func``
               at 833.3 ps; a 0.1 ps window failed a        and 1666.6 ps. The testbench divides         at every corner, ``clk`` to ``aclk`` paths
-              ``clk`` to ``aclk`` path by 94.9 ps.         ``clk`` to make ``aclk``.                    in the report. Not run yet (routed top).
+              ``clk`` to ``aclk`` path by 94.9 ps.         ``clk`` to make ``aclk``.                    in the report. Ran on pass 5's routed top:
+                                                                                                        the paths are timed against the 1666.6 ps
+                                                                                                        edge; 5 of the 146 register-file endpoints
+                                                                                                        miss setup at SS, the worst by 124.8 ps
+                                                                                                        from a ``clk`` register (``busy``), listed
+                                                                                                        in ``signoff/pending``; hold passes at FF.
 R4   high     A pair swap inside a 16-beat fill burst:     A burst into a pair starts only when the     Bench ``+test=backpressure +seed=1``
               a tile with dispatch held low drains its     tile holds no unfinished descriptor in it,   (long random dispatch backpressure,
               read pair and reads the pair being filled.   and a descriptor of a pair is released only  scoreboard) with the assertion in
@@ -30,11 +35,15 @@ R4   high     A pair swap inside a 16-beat fill burst:     A burst into a pair s
                                                                                                         never read and written in one cycle
                                                                                                         after reset.
 R5   medium   Pairs taken by row make every read mux       Pairs face each other across the inner       Top global route: overflow and congestion
-              choose between banks 46.8 um apart and climb channel, pair 0 in column A and pair 1 in    map over the bank groups. Placement so far;
-              through a full channel.                      column B, bits 255:0 in the lower bank.      global route not run yet.
+              choose between banks 46.8 um apart and climb channel, pair 0 in column A and pair 1 in    map over the bank groups. Passes 4 and 5
+              through a full channel.                      column B, bits 255:0 in the lower bank.      overflow by one or two tracks in 59 gcells
+                                                                                                        of the inner channel at tile row 0's banks
+                                                                                                        (miss, listed in ``signoff/pending``;
+                                                                                                        picture in the run record *Top back end*).
 R6   high     Shipped fakeram views charge 3.2 mW per      Signoff reads a run-time copy of each        Top ``signoff run``: power/instances.tsv.
-              macro plus write-pin energy on top of the    fakeram view without internal and leakage    Not run yet.
-              locked ``macro_mw``.                         power.
+              macro plus write-pin energy on top of the    fakeram view without internal and leakage    Pass 5, power in a run of its own: the 34
+              locked ``macro_mw``.                         power.                                       macros show no internal or leakage power
+                                                                                                        and 1.14 mW of pin switching in all.
 R7   medium   Tile budgets did not add up with the top's,  The top's tree clocks tile registers within  Flat timing across the hierarchy at SS and
               and no target bounded the tile clock offset  30 ps of its mean arrival. Tile budgets are  FF, and the skew script at port registers.
               (85 ps seen).                                the top's plus 50 ps plus 30 ps.             Both ran on pass 4 and miss (listed in

@@ -210,4 +210,9 @@ every input      0 (hold)      -30 ps        hold budget
 ===============  ============  ============  ==========================
 
 Flat timing of the whole die at both corners decides whether the split
-holds. It has not been run yet.
+holds. It has run once, on the routed top of pass 4 with the tile of pass 3
+(``make flat``, both netlists with their parasitics): setup -1,012.5 ps at
+SS and hold -186.4 ps at FF, the worst into ``id_data`` from a top driver
+that no repair resized after the top's global route overflowed (run record
+*Top back end*, Pass 4). Whether the split holds is therefore not shown
+yet.
