@@ -772,6 +772,20 @@ all 16 chains of the final netlist, and the SLVT share is 0%::
   check_vt: PASS csl_tile SLVT share 0.0% of cells, limit 28%
   check_vt: utilisation 59.4% (13779.2 um2 of cells and 69.3 um2 of taps in 23299.8 um2), 336493 fill cells
 
+Where the VSS drop sits, read from the run's ``ir/VSS.voltage.csv``,
+``ir/VSS.current.csv`` and ``power/instances.tsv``: the four lowest bands of
+1.08 um (the bottom 4.3 um of the core) draw 4.4 mW of the tile's 34.3 mW,
+up to five times the mean density, and their pins drop 0.7 to 1.2 mV on
+average against 0.1 mV in the rest of the tile. They hold the ``l1_out``
+drivers, whose buffers draw 7 to 10 uW each under the power virus. The
+worst pins (4.44 mV) are four such BUFx3 at x = 157 um, midway between the
+M2-to-M5 stacks at x = 153.6 and 159.4 um, whose cuts on that rail
+carry 101 and 114 uA (the most of any stack is 117 uA, also in the bottom
+rows; a stack higher up carries a few uA), so the drop lies in those
+stacks' cuts and the rail between them. The grid was sized for an even density. The fix is denser M5
+straps over the L1 port rows, or those drivers spread along them, at the
+tile's next rebuild.
+
 The routing markers and both shorts sit within 2 um of (183, 68) um, among
 the clock nets of the wave-buffer gates. The setup and hold figures are
 the route stage's, without the ECO's repairs; the hold misses are the
