@@ -15,9 +15,14 @@ puts "groute: reading $out/6_cts.odb, [llength [$block getInsts]] instances"
 # with M7 as its top layer it left M7 no capacity over the tiles, whose
 # abstract blocks M1 to M6, so that no net could cross a tile row (164
 # overflow markers a crossing net) although M7 is free there. The detailed
-# router stays on M2 to M7.
+# router stays on M2 to M7. With 25% of each layer held back, the route of
+# pass 5 overflowed by one or two tracks in 59 gcells at the bank mouths
+# of tile row 0 while the die as a whole used 20% of its tracks; with 15%
+# held back the same placement routed without overflow, 16% less wire and
+# setup -341.2 ps against -424.8 ps before repair (run record Top back end,
+# Pass 6).
 set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.15
 set_global_routing_layer_adjustment M8 1.0
 
 # Route, and stop here on any overflow. The router writes its congestion
