@@ -579,3 +579,53 @@ darkest gcells sit in the inner channels at the pin edges of the banks,
 and in row 0, where the south strip's fill logic adds to them, they
 overflow. The spine as a whole has little routing to spare, so a fix of
 row 0 alone may move the overflow to the next row.
+
+Pass 6: the global route without overflow
+-----------------------------------------
+
+The congestion report of pass 5 showed the overflow as horizontal edges of
+capacity 6 with a demand of 7, at x = 308 to 321 um and 406 um, on the
+``id_data`` and ``bank_data`` nets at the bank mouths, while the die as a
+whole used 20% of its adjusted tracks, and the router itself suggested a
+smaller layer adjustment (GRT-0704). The first global route of the top was
+run again on pass 5's clock-tree database with 15% of M2 to M7 held back
+instead of 25% (``scripts/top_groute_trial.tcl``, one thread, 24 minutes,
+beside the tile's ECO route, nothing written)::
+
+  trial: adjustment 0.15, overflow markers 0, setup WNS -341.2 ps, TNS -33552.1 ps, hold WNS -44.1 ps
+
+against 59 overflow markers and -424.8 ps (TNS -351,981.1 ps) with 25% in
+pass 5. The route took 15 of its 20 extra passes to clear the overflow;
+total wire fell from 1,560,928 um to 1,304,958 um, and no layer is above 22%
+of its capacity. The stage, its congestion picture and the top's ECO now
+hold back 15% (commit d64af98). With no overflow the stage runs its
+repairs and the incremental route after them, which pass 4 and pass 5
+skipped.
+
+Pass 6 was then built with ``make top-groute THREADS=1`` in a copy of the
+tree at commit d64af98, beside the tile's ECO route, on the views of the
+tile's route handed to the ECO (pass 7 of the run record *Tile back end*,
+written by ``flow/tile/abstract.tcl`` one corner a run). That tile is
+257.472 um wide, so the die is 717.496 x 424.080 um::
+
+  place: done, 57499 cells and taps, channel utilisation 7.9%, WNS -184.7 ps, TNS -1985.7 ps
+  scan: done, 57772 instances, 3682 flops in 8 chains of 460 to 461, WNS -209.2 ps, TNS -5743.7 ps
+  cts: done, 62776 instances, clk 780.0/502.4 ps, tiles +9.3/-1.1 ps from it (slow/fast),
+       setup WNS -223.7 ps, TNS -58584.2 ps, hold WNS 0.0 ps
+  groute: overflow 0 after the first route
+  groute: before repair, setup WNS -346.2 ps, TNS -36937.8 ps, hold WNS -59.3 ps
+  groute: done, 62947 instances, overflow 0, setup WNS -35.4 ps, TNS -195.4 ps, hold WNS -6.3 ps
+
+For the first time the stage's repair ran: design rules (16 cells resized,
+4 buffers), setup (27 buffers, 1,679 cells resized, 1,393 of them by
+threshold) and hold (24 hold buffers), then the incremental route, again
+without overflow. Setup at global route went from -424.8 ps in pass 5 to
+-35.4 ps.
+
+.. image:: top_groute_congestion_pass6.png
+
+The global router's usage map of pass 6's spine, drawn as for pass 5
+(``flow/top/congestion.tcl``, which routes once more without timing, now
+with 15% held back). The scale is of what the adjustments leave, so the
+spine reads as full as before, but no gcell overflows; the darkest bands
+run along the bank columns' outer edges in each tile row.
