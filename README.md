@@ -21,14 +21,19 @@ without the ECO (commit af4a92a), signoff's whole run on it passes DRC
 and the clock checks, traces only the router's two shorts in LVS, reads
 18 routing markers in one 2 um spot, passes the static drop on VDD (VSS
 0.634% against 0.5%) and misses setup by 184.3 ps and hold by 37.2 ps,
-which the ECO is there to repair (run 69). The ECO's cell stage takes the
-extracted tile to -30.8 ps setup and -35.7 ps hold; its route counted
-27,746 violations after its incremental pass and stopped at its time
-bound, to be resumed. The top was last built on the views of the tile's
-pass 3, with the grid and routing of commit 5fcbc44 (pass 5), routed to 47
-violations; its whole `signoff run` has not been recorded, because its
-LVS runs out of memory (so did its DRC on pass 4), and its checks ran in
-groups of their own (see Open items). Flat timing, port-register skew, the SLVT share and the scan
+which the ECO is there to repair (run 69). The ECO's route does not
+converge: resumed, it stood at 18,029 violations after a row of 136
+minutes, crowded where the ECO's hold repair put its delay cells. Timed by
+signoff on that unfinished route, the ECO cleared the scan-input hold
+misses and the clock gates' slew misses, but setup reads -255.2 ps and
+the `id_data` window (-30.2 ps hold) stays, so the tile's fixes go into
+its next rebuild. The top's global route now holds back 15% of each layer
+instead of 25%: pass 6 (commit d64af98, on the views of the tile's route
+handed to the ECO) routed without overflow for the first time, so its
+repairs ran, and reads -35.4 ps setup and -6.3 ps hold at global route
+(pass 5: 59 overflowing gcells, -424.8 ps). The top's whole `signoff run`
+has not been recorded, because its LVS runs out of memory (so did its DRC
+on pass 4), and its checks ran in groups of their own (see Open items). Flat timing, port-register skew, the SLVT share and the scan
 shift simulation have run on the whole die. No clean routed database
 exists at either level. The figures below come from the commits and runs
 named in each row; the run records are in `runs/`.
@@ -45,19 +50,22 @@ named in each row; the run records are in `runs/`.
 | Coverage | 90% lines and branches | tile 100% (338 lines, 133 branches), top 100% (603 lines, 257 branches) | `signoff run --only coverage`, benches of commit b7bc936 |
 | Tile cells | about 25,000; signoff allows 1.5 times the 50,000 of the limits | 63,958 synthesized (pass), 78,509 after the clock tree | `signoff run` (size), commit 56f52a0 |
 | Top cells | about 14,000; signoff allows 1.5 times the 28,000 of the limits | 20,420 synthesized | `make top-synth`, commit 74330d4 |
-| Tile shape | near-square, 54% start | 257.040 x 93.6 um, 44.0% | `make tile-floorplan`, commit 56f52a0 (miss) |
-| Top outline | | 716.632 x 424.080 um | `make top-floorplan`, commit 74330d4 |
+| Tile shape | near-square, 54% start | 257.040 x 93.6 um, 44.0%; 257.472 x 93.6 um in pass 7 (its abstract) | `make tile-floorplan`, commit 56f52a0; views of pass 7 at af4a92a (miss) |
+| Top outline | | 716.632 x 424.080 um on the tile of pass 3; 717.496 x 424.080 um on the tile of pass 7 (257.472 um wide) | `make top-floorplan`, commits 74330d4 and d64af98 |
 | Channels | at most 10 um | 9.936 um | `make top-floorplan`, commit 53ad57d |
+| Tile setup and hold, the ECO's unfinished route | no violation | setup -255.2 ps at SS (4,355 endpoints, an `owner` select through a buffer that the ECO's repair sized on the global route's estimate), -15.6 ps at TT; hold -30.2 ps at FF (490 endpoints, all `id_data` into the footprint register); the scan-input hold misses of run 69 are gone | `signoff run --only slack,electrical,power,ir` on the ECO's route after row 3 (18,029 router violations), commit abd579a (miss) |
+| Tile slew, the ECO's unfinished route | Liberty's limits | 226 pins over at SS (0.719 ns), on nets of the ECO's buffers; capacitance passes; run 69 had 1,131 over at the clock gates' SE pins | as above (miss) |
 | Tile setup and hold, routed | no violation | setup -184.3 ps at SS (6,308 endpoints), hold -37.2 ps at FF (632 endpoints, the wave buffers' scan inputs), on the route handed to the ECO, without its repairs; the ECO's cell stage reads -30.8 ps and -35.7 ps on the extracted wires (-60.8 and -19.9 ps with its rerouted nets estimated) | `signoff run`, run 69, tile of pass 7 at commit af4a92a; `make tile-eco`, commit af4a92a (miss) |
 | Tile port-register skew | 41.7 ps | pass | `signoff run`, run 69, commit af4a92a |
 | Tile clock-pin slew, TT | 60 ps | pass | as above |
-| Tile static IR drop | 0.5% | VDD passes, VSS 0.634% (4.44 mV in the bottom row); 3.04% and 2.94% on the first grid | `signoff run`, run 69, commit af4a92a (miss) |
+| Tile static IR drop | 0.5% | VDD passes, VSS 0.634% (4.44 mV in the bottom row, at the stacks that feed the `l1_out` drivers); 0.627% on the ECO's route; 3.04% and 2.94% on the first grid | `signoff run`, run 69, commit af4a92a; `--only` run on the ECO's route, commit abd579a (miss) |
+| Tile power, power-virus workload | | 34.3 mW (run 69), 34.8 mW on the ECO's route | as above |
 | Tile global route, present grid, padding and resistance-aware routing | no overflow, timing met | 0 overflow; setup -194.9 ps (TNS -99.4 ns), hold -48.0 ps after design rule and hold repair; first route -43.7 ps (pass 6: -485.6 ps, TNS -679.9 ns) | `make tile-groute`, commit aa310dc (miss) |
 | Top clock tree, placed | tiles within 30 ps of the mean | +13.4 ps at SS, +2.7 ps at FF; mean insertion 781 ps | `make top-cts`, commit 8bb371f |
 | Tile registers against the top's mean, routed (review R7) | within 30 ps at SS and FF | tile means -46.4 to +87.0 ps at SS (5 of 8 tiles over) and -33.5 to +42.2 ps at FF (2 over) | `make top-port-skew`, top database of commit 2b5b555 (miss) |
-| Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); resumed again: 3,223 counted, 552 after row 10, stopped by DRT-1231 in row 11; resumed once more: 2,351 counted (42.5 min), then 432, 189, 91 and 32 after rows 11 to 14 (47 to 14 min a row, 40.2 GB peak), stopped at its time bound with its database kept; handed to the ECO at that count; the ECO's route of its 6,634 changed nets counted 27,746 after its incremental pass (55.7 min, 37 GB) and stopped at its time bound with row 3 next | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1` with `ROUTE_MINUTES` of 270 at commit f11d027, 265 at fd15b30 and 160 at 4640dc9; `make tile-route TILE_ROUTE_ITERATIONS=14 ROUTE_RESUME=1` and `make tile-eco THREADS=14 TILE_ROUTE_ITERATIONS=14 ROUTE_MINUTES=100` at af4a92a (miss) |
+| Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); resumed again: 3,223 counted, 552 after row 10, stopped by DRT-1231 in row 11; resumed once more: 2,351 counted (42.5 min), then 432, 189, 91 and 32 after rows 11 to 14 (47 to 14 min a row, 40.2 GB peak), stopped at its time bound with its database kept; handed to the ECO at that count; the ECO's route of its 6,634 changed nets counted 27,746 after its incremental pass (55.7 min, 37 GB) and stopped at its time bound with row 3 next | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1` with `ROUTE_MINUTES` of 270 at commit f11d027, 265 at fd15b30 and 160 at 4640dc9; `make tile-route TILE_ROUTE_ITERATIONS=14 ROUTE_RESUME=1` and `make tile-eco THREADS=14 TILE_ROUTE_ITERATIONS=14 ROUTE_MINUTES=100` at af4a92a; resumed: 25,839 counted (61.1 min), 18,029 after row 3 (136.5 min), `ROUTE_MINUTES=240` at abd579a (miss) |
 | Tile global route, full route after the hold repair (trial) | no overflow, timing met | 0 overflow; setup -164.8 ps (TNS -62.0 ns), hold -23.0 ps; M6 at 64% of its adjusted capacity against 91% after the stage's incremental route | the tile's global route stage with that one change, in a copy of the tree at commit 5cffe9e, one thread (trial, not in the flow) |
-| Top global route | no overflow | 61 tracks in 59 gcells at the south end of the spine; setup -424.8 ps (pass 4: 68 tracks, -596.3 ps) | `make top-groute`, commit 5fcbc44 (miss) |
+| Top global route | no overflow | pass 6: no overflow with 15% of each layer held back; setup -35.4 ps (TNS -0.2 ns) and hold -6.3 ps after the stage's repair. Pass 5, 25% held back: 61 tracks in 59 gcells at the south end of the spine, -424.8 ps, no repair | `make top-groute THREADS=1` at commit d64af98 on the views of the tile's route handed to the ECO; pass 5 at commit 5fcbc44 |
 | Top detailed route | no violation | 47 after ten router passes, all in the inner channel of tile row 0's banks (pass 4: 17) | `make top-route`, commit 5fcbc44 (miss) |
 | Top final timing, flow report from its SPEF | no violation | setup -504.4 ps at SS, hold -177.7 ps (pass 4: -646.0 and -186.4 ps) | `make top-final`, commit 5fcbc44 (miss) |
 | Flat timing of the die | no violation | setup -1,012.5 ps at SS, hold -186.4 ps at FF | `make flat`, top database of commit 2b5b555 on the tile of commit 58d2ad1 (miss) |
@@ -69,7 +77,7 @@ named in each row; the run records are in `runs/`.
 | Tile DRC, LVS | clean | DRC passes (52 of 260 windows, stock classes of error not judged); LVS traces the router's 2 shorts | `signoff run`, run 69, tile of pass 7 handed to the ECO, commit af4a92a (LVS miss) |
 | Tile `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL as run: 19 checks pass; DRC and clocks failed only on their stale pending rows, since removed and confirmed by `--only drc,clocks`; routing, IR, LVS, slack and electrical are open in `signoff/pending` | `signoff run signoff/csl_tile.toml -j 14 --record`, run 69, commit af4a92a on the route handed to the ECO |
 | Top `signoff run` | SIGNOFF PASS | whole run not recorded. Pass 5, in runs of its own: DRC ran to its end (36 min, 7.9 GB; 18 rules fail, 12,193 of the markers in the grid's V6 arrays, since respaced), IR 2.28% and 2.12%, setup -504.4 ps at SS and hold -177.7 ps at FF, port-register skew 193.1 ps, 918 slew and 32 capacitance violations; parasitics, corners, exceptions, constraints and sdc pass. Pass 4 (function, coverage, mutants, gate simulation 20 of 20, equivalence, structure, crossings, placement, grid, power, macros pass; LVS stopped at 40 GB) | pass 5: top database of commit 5fcbc44; pass 4: commits e747b82 and 716b9f2 on the top database of commit 2b5b555; each miss in `signoff/pending` |
-| Landing checks | `make ci` passes | pass in 16 min 2 s (962 s) on a clean clone with an empty home, coverage and the tile bench included | `.ci/run`, commit 778b92f (later commits change documents only) |
+| Landing checks | `make ci` passes | pass in 18 min 24 s on a clean clone with an empty home, coverage and the tile bench included, beside the top's detailed route | `.ci/run`, commit 553d737 |
 
 ## Open items
 
@@ -138,8 +146,20 @@ named in each row; the run records are in `runs/`.
   fewer gates than the gated branches, so no delay cell fits. The fix is
   that register's place in the clock tree at the next rebuild. The ECO's
   route stopped at its time bound after its incremental pass (27,746
-  violations, row 3 next); `make tile-eco THREADS=14
-  TILE_ROUTE_ITERATIONS=14 ROUTE_RESUME=1 ROUTE_MINUTES=...` goes on.
+  violations). Resumed once, it counted 25,839 and then needed 136.5
+  minutes for row 3, which left 18,029 (the whole tile's route took
+  25,832 to 3,678 in 73). Most of them lie at y = 50 to 80 um, where the
+  ECO's hold repair put 1,197 of its 2,428 added cells (1,498 HB4xp67
+  among them) beside the wave buffers whose scan inputs it mended. That
+  route was handed over unfinished (`ROUTE_ITERATIONS=3 make tile-eco
+  ...`) and timed by signoff (see the table): hold at the scan inputs and
+  the SE pins' slew are mended, but setup is -255.2 ps on the unfinished
+  wires and the `id_data` window stays. The snapshot remains in
+  `build/csl_tile/eco_snapshots` with row 4 next. The tile's open misses
+  (the `id_data` window in the tree, the VSS drop at the `l1_out`
+  drivers, the hold mending and full global route of the global route
+  stage) are changes upstream of the route, so the next step is a rebuild
+  with them rather than more rows of this route.
   Setup repair at global route crashed OpenROAD in its buffer-removal
   move, which the ECO leaves out.
 - The tile starts at 44% utilization, not the planned 54%, because at 54% it
@@ -157,10 +177,15 @@ named in each row; the run records are in `runs/`.
   cells (-194.9 ps). Setup repair at global route with incrementally kept
   routes ran for over two hours without ending and is left to the routed
   ECO (run record *Tile back end*, pass 7).
-- The top was built on the views of the tile's capped route of pass 3.
-  Its global route still overflows by one or two tracks in 59 gcells at
+- The top's pass 6 (commit d64af98, 15% of each layer held back) routed
+  globally without overflow and repaired to -35.4 ps setup and -6.3 ps
+  hold; see the run record *Top back end*, Pass 6, for how far its
+  detailed route and checks got. Pass 5, below, is the last top with
+  signoff figures.
+- Pass 5 was built on the views of the tile's capped route of pass 3.
+  Its global route overflowed by one or two tracks in 59 gcells at
   the south end of the spine (picture in the run record *Top back end*:
-  80 to 95% of the adjusted capacity over every bank), so no repair runs before detailed routing:
+  80 to 95% of the adjusted capacity over every bank), so no repair ran before detailed routing:
   pass 5 reads -504.4 ps setup and -177.7 ps hold in the flow's final
   report (flat timing of pass 4: -1,012.5 ps and -186.4 ps), and the tiles'
   clocks were -46.4 to +87.0 ps from the top's mean at SS in pass 4. The
