@@ -38,7 +38,14 @@ stage as committed, timed with its rerouted nets estimated, and run 68 its
 route's incremental pass, ended by its time bound. Run 69 is signoff's
 whole run on the route handed to the ECO (run 64's route, finished
 without the ECO); its DRC column is signoff's routing count, and its DRC
-deck passes.
+deck passes. Runs 70 and 71 resumed the ECO's route of run 68 by an
+incremental pass and row 3, ended by its time bound. Run 72 is signoff's
+slack, electrical, power and IR checks (``--only``, hence the star) on
+that route, handed over unfinished and finished without further routing.
+Run 73 is a trial of the top's first global route on pass 5's clock-tree
+database with 15% of each layer held back, without repair (a star: the
+trial script on an older database). Run 74 is the top of pass 6 at global
+route, on the views of run 69's tile.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
@@ -112,6 +119,11 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 67   tile        af4a92a   eco cells   -60.8      -0.8        -19.9   0          --      81,262      tile_backend
 68   tile        af4a92a   eco incr    --         --          --      --         27746   81,262      tile_backend
 69   tile        af4a92a   signoff     -184.3     -262.6      -37.2   --         18      76,731      tile_backend
+70   tile        abd579a   eco incr    --         --          --      --         25839   81,262      tile_backend
+71   tile        abd579a   eco row 3   --         --          --      --         18029   81,262      tile_backend
+72   tile        abd579a*  signoff     -255.2     -250.8      -30.2   --         --      78,886      tile_backend
+73   top         d64af98*  groute      -341.2     -33.6       -44.1   0          --      63,853      top_backend
+74   top         d64af98   groute      -35.4      -0.2        -6.3    0          --      62,947      top_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.
