@@ -36,10 +36,12 @@ R4   high     A pair swap inside a 16-beat fill burst:     A burst into a pair s
                                                                                                         after reset.
 R5   medium   Pairs taken by row make every read mux       Pairs face each other across the inner       Top global route: overflow and congestion
               choose between banks 46.8 um apart and climb channel, pair 0 in column A and pair 1 in    map over the bank groups. Passes 4 and 5
-              through a full channel.                      column B, bits 255:0 in the lower bank.      overflow by one or two tracks in 59 gcells
-                                                                                                        of the inner channel at tile row 0's banks
-                                                                                                        (miss, listed in ``signoff/pending``;
-                                                                                                        picture in the run record *Top back end*).
+              through a full channel.                      column B, bits 255:0 in the lower bank.      overflowed by one or two tracks in 59
+                                                                                                        gcells of the inner channel at tile row 0's
+                                                                                                        banks; pass 6, with 15% of each layer held
+                                                                                                        back instead of 25%, routes without
+                                                                                                        overflow (pictures in the run record *Top
+                                                                                                        back end*).
 R6   high     Shipped fakeram views charge 3.2 mW per      Signoff reads a run-time copy of each        Top ``signoff run``: power/instances.tsv.
               macro plus write-pin energy on top of the    fakeram view without internal and leakage    Pass 5, power in a run of its own: the 34
               locked ``macro_mw``.                         power.                                       macros show no internal or leakage power
