@@ -629,3 +629,21 @@ The global router's usage map of pass 6's spine, drawn as for pass 5
 with 15% held back). The scale is of what the adjustments leave, so the
 spine reads as full as before, but no gcell overflows; the darkest bands
 run along the bank columns' outer edges in each tile row.
+
+The detailed route of pass 6 (``make top-route THREADS=8``, the same copy
+of the tree, with the tile's summary signoff run beside it at first and
+then the landing checks) was stopped during its seventh pass, unfinished,
+when the time left for this run ran out; the router's counts after each
+pass, with its minutes::
+
+  pass 0  32,693  31.5 min  (pass 5 of the top: 25,682)
+  pass 1  10,732  35.7 min
+  pass 2  10,812  15.2 min
+  pass 3   3,249  13.4 min  (pass 5 of the top: 421)
+  pass 4   2,381   8.8 min
+  pass 5   1,953   8.5 min
+
+at up to 19.7 GB. It converges more slowly than pass 5's route, whose
+wires the placement's detours had spread out; where its violations lie
+was not read. Nothing after the route (fill, the final database, the
+GDS, signoff) has run on pass 6.
