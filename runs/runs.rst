@@ -46,7 +46,7 @@ Run 73 is a trial of the top's first global route on pass 5's clock-tree
 database with 15% of each layer held back, without repair (a star: the
 trial script on an older database). Run 74 is the top of pass 6 at global
 route, on the views of run 69's tile, and run 75 its detailed route,
-stopped unfinished during its seventh pass with the count after the sixth.
+stopped unfinished during its ninth pass with the count after the eighth.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
@@ -125,7 +125,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 72   tile        abd579a*  signoff     -255.2     -250.8      -30.2   --         --      78,886      tile_backend
 73   top         d64af98*  groute      -341.2     -33.6       -44.1   0          --      63,853      top_backend
 74   top         d64af98   groute      -35.4      -0.2        -6.3    0          --      62,947      top_backend
-75   top         d64af98   droute 5    --         --          --      --         1953    62,947      top_backend
+75   top         d64af98   droute 7    --         --          --      --         1498    62,947      top_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

@@ -632,7 +632,7 @@ run along the bank columns' outer edges in each tile row.
 
 The detailed route of pass 6 (``make top-route THREADS=8``, the same copy
 of the tree, with the tile's summary signoff run beside it at first and
-then the landing checks) was stopped during its seventh pass, unfinished,
+then the landing checks) was stopped during its ninth pass, unfinished,
 when the time left for this run ran out; the router's counts after each
 pass, with its minutes::
 
@@ -642,6 +642,8 @@ pass, with its minutes::
   pass 3   3,249  13.4 min  (pass 5 of the top: 421)
   pass 4   2,381   8.8 min
   pass 5   1,953   8.5 min
+  pass 6   1,686   7.8 min
+  pass 7   1,498   7.2 min
 
 at up to 19.7 GB. It converges more slowly than pass 5's route, whose
 wires the placement's detours had spread out; where its violations lie

@@ -66,7 +66,7 @@ named in each row; the run records are in `runs/`.
 | Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); resumed again: 3,223 counted, 552 after row 10, stopped by DRT-1231 in row 11; resumed once more: 2,351 counted (42.5 min), then 432, 189, 91 and 32 after rows 11 to 14 (47 to 14 min a row, 40.2 GB peak), stopped at its time bound with its database kept; handed to the ECO at that count; the ECO's route of its 6,634 changed nets counted 27,746 after its incremental pass (55.7 min, 37 GB) and stopped at its time bound with row 3 next | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1` with `ROUTE_MINUTES` of 270 at commit f11d027, 265 at fd15b30 and 160 at 4640dc9; `make tile-route TILE_ROUTE_ITERATIONS=14 ROUTE_RESUME=1` and `make tile-eco THREADS=14 TILE_ROUTE_ITERATIONS=14 ROUTE_MINUTES=100` at af4a92a; resumed: 25,839 counted (61.1 min), 18,029 after row 3 (136.5 min), `ROUTE_MINUTES=240` at abd579a (miss) |
 | Tile global route, full route after the hold repair (trial) | no overflow, timing met | 0 overflow; setup -164.8 ps (TNS -62.0 ns), hold -23.0 ps; M6 at 64% of its adjusted capacity against 91% after the stage's incremental route | the tile's global route stage with that one change, in a copy of the tree at commit 5cffe9e, one thread (trial, not in the flow) |
 | Top global route | no overflow | pass 6: no overflow with 15% of each layer held back; setup -35.4 ps (TNS -0.2 ns) and hold -6.3 ps after the stage's repair. Pass 5, 25% held back: 61 tracks in 59 gcells at the south end of the spine, -424.8 ps, no repair | `make top-groute THREADS=1` at commit d64af98 on the views of the tile's route handed to the ECO; pass 5 at commit 5fcbc44 |
-| Top detailed route | no violation | pass 6: 32,693, 10,732, 10,812, 3,249, 2,381 and 1,953 after passes 0 to 5, stopped unfinished; pass 5: 47 after ten passes, all in the inner channel of tile row 0's banks (pass 4: 17) | `make top-route THREADS=8` at d64af98 (stopped); `make top-route`, commit 5fcbc44 (miss) |
+| Top detailed route | no violation | pass 6: 32,693, 10,732, 10,812, 3,249, 2,381, 1,953, 1,686 and 1,498 after passes 0 to 7, stopped unfinished; pass 5: 47 after ten passes, all in the inner channel of tile row 0's banks (pass 4: 17) | `make top-route THREADS=8` at d64af98 (stopped); `make top-route`, commit 5fcbc44 (miss) |
 | Top final timing, flow report from its SPEF | no violation | setup -504.4 ps at SS, hold -177.7 ps (pass 4: -646.0 and -186.4 ps) | `make top-final`, commit 5fcbc44 (miss) |
 | Flat timing of the die | no violation | setup -1,012.5 ps at SS, hold -186.4 ps at FF | `make flat`, top database of commit 2b5b555 on the tile of commit 58d2ad1 (miss) |
 | L2 ready at the pins, placement | WNS at least -42 ps | +151.6 and +150.1 ps | `make top-place`, commit 53ad57d |
@@ -179,7 +179,7 @@ named in each row; the run records are in `runs/`.
   ECO (run record *Tile back end*, pass 7).
 - The top's pass 6 (commit d64af98, 15% of each layer held back) routed
   globally without overflow and repaired to -35.4 ps setup and -6.3 ps
-  hold. Its detailed route stood at 1,953 violations after its sixth
+  hold. Its detailed route stood at 1,498 violations after its eighth
   pass and was stopped unfinished (run record *Top back end*, Pass 6);
   no signoff check has run on it. Pass 5, below, is the last top with
   signoff figures.
