@@ -26,7 +26,7 @@ define tile_run
 endef
 
 .PHONY: tile-always tile-synth tile-floorplan tile-pdn tile-place tile-abstract tile-ci tile-clean \
-  tile-scan tile-cts tile-groute tile-route tile-eco tile-final tile-gds tile-views tile-scan-sim tile-checks tile-signoff
+  tile-scan tile-cts tile-groute tile-route tile-eco tile-mend tile-final tile-gds tile-views tile-scan-sim tile-checks tile-signoff
 
 # Synthesis
 $(TILE_DIR)/1_synth.sha: $(TILE_RTL) flow/synth.tcl flow/lib.tcl $(TILE_SDC) tile-always
@@ -106,11 +106,49 @@ $(TILE_DIR)/9_eco.odb: $(TILE_DIR)/9_eco.sha
 	$(call tile_run,9_eco_route,ROUTE_STAGE=eco flow/tile/route_stage.sh)
 tile-eco: $(TILE_DIR)/9_eco.odb
 
+# The routed database that the final tile comes from: the detailed route
+# (TILE_ECO=0, the default while the ECO's route does not converge) or the
+# ECO's route (TILE_ECO=1), with the router's report of its violations.
+# TILE_MEND=1 puts the route mending below between that database and fill.
+TILE_ECO ?= 0
+TILE_MEND ?= 0
+ifeq ($(TILE_ECO),1)
+TILE_ROUTED = $(TILE_DIR)/9_eco.odb
+TILE_ROUTED_REPORT = $(TILE_DIR)/reports/eco_drc.rpt
+else
+TILE_ROUTED = $(TILE_DIR)/8_route.odb
+TILE_ROUTED_REPORT = $(TILE_DIR)/reports/route_drc.rpt
+endif
+ifeq ($(TILE_MEND),1)
+TILE_FINISH_SOURCE = $(TILE_DIR)/10_mend.odb
+else
+TILE_FINISH_SOURCE = $(TILE_ROUTED)
+endif
+
+# Route mending: the nets that the router's last violations name, and those
+# within MEND_MARGIN um of them, are rerouted with every other wire held
+# (flow/tile/mend.py); the router's checker then reads the mended windows
+# (flow/tile/mend_check.tcl). The stage fails if either finds a violation.
+MEND_MARGIN ?= 0.5
+MEND_ITERATIONS ?= 20
+$(TILE_DIR)/10_mend.sha: $(TILE_ROUTED) flow/tile/mend.py flow/tile/mend_check.tcl tile-always
+	@mkdir -p $(TILE_DIR)/logs
+	@{ sha256sum $(filter-out tile-always,$^); echo "MEND_MARGIN=$(MEND_MARGIN) MEND_ITERATIONS=$(MEND_ITERATIONS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(TILE_DIR)/10_mend.odb: $(TILE_DIR)/10_mend.sha
+	$(call tile_run,10_mend,MEND_IN=$(TILE_ROUTED) MEND_REPORT=$(TILE_ROUTED_REPORT) MEND_OUT=$(TILE_DIR)/10_mend_open.odb \
+	  MEND_WINDOWS=$(TILE_DIR)/reports/mend_windows.txt MEND_MARGIN=$(MEND_MARGIN) MEND_ITERATIONS=$(MEND_ITERATIONS) \
+	  openroad -python -exit flow/tile/mend.py && \
+	  MEND_ODB=$(TILE_DIR)/10_mend_open.odb MEND_WINDOWS=$(TILE_DIR)/reports/mend_windows.txt \
+	  MEND_CHECK_REPORT=$(TILE_DIR)/reports/mend_check.rpt $(TILE_OPENROAD) flow/tile/mend_check.tcl && \
+	  mv $(TILE_DIR)/10_mend_open.odb $@)
+tile-mend: $(TILE_DIR)/10_mend.odb
+
 # Fill, the final database, DEF, netlist and parasitics
-$(TILE_DIR)/final.sha: $(TILE_DIR)/9_eco.odb flow/tile/finish.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
+$(TILE_DIR)/final.sha: $(TILE_FINISH_SOURCE) flow/tile/finish.tcl $(TILE_LOAD) $(TILE_SDC) tile-always
 	$(tile_checksum)
 $(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/final.sha
-	$(call tile_run,10_final,$(TILE_OPENROAD) flow/tile/finish.tcl)
+	$(call tile_run,10_final,FINISH_SOURCE=$(TILE_FINISH_SOURCE) $(TILE_OPENROAD) flow/tile/finish.tcl)
 tile-final: $(TILE_DIR)/final.odb
 
 # GDS streamed from the DEF with the kit's cell layouts

@@ -31,11 +31,13 @@ name = "fakeram_32x46"
 model = ["macros/fakeram_32x46.sv"]
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_32x46.lib", typical = "build/macro_views/fakeram_32x46.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_32x46.lib" }
 
-# The shading tile, hardened at its own level
+# The shading tile, hardened at its own level. Its whole signoff run (make
+# tile-signoff) is the one whose drc and lvs the top's decks take for its GDS.
 [[macro]]
 name = "csl_tile"
 lef = "build/csl_tile/csl_tile.lef"
 gds = "build/csl_tile/final.gds"
+report = "build/signoff-runs/tile-full/report.json"
 lib = { slow = "build/csl_tile/csl_tile_ss.lib", typical = "build/csl_tile/csl_tile_tt.lib", fast = "build/csl_tile/csl_tile_ff.lib" }
 
 # Scan chains are stitched by the flow after synthesis

@@ -3,12 +3,14 @@ source flow/load.tcl
 set out build/csl_tile
 file mkdir $out/reports
 read_corner slow
-read_db $out/9_eco.odb
+# The routed database: the route, the ECO's route or the mended route (tile.mk)
+set source $::env(FINISH_SOURCE)
+read_db $source
 set ::clock_tree_built 1
 read_constraints constraints/csl_tile_func.sdc
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
-puts "finish: reading $out/9_eco.odb"
+puts "finish: reading $source"
 
 # Fill every free site of every row with fill of each flavour in use, so
 # that every threshold implant stays continuous; the taps stay where they are
