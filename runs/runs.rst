@@ -47,6 +47,9 @@ database with 15% of each layer held back, without repair (a star: the
 trial script on an older database). Run 74 is the top of pass 6 at global
 route, on the views of run 69's tile, and run 75 its detailed route,
 stopped unfinished during its ninth pass with the count after the eighth.
+Run 76 is the tile's route mending on run 69's route, with the router's
+count after its nineteenth pass (pass 18), stopped by the out-of-memory
+killer in the next; nothing was written.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
@@ -126,6 +129,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 73   top         d64af98*  groute      -341.2     -33.6       -44.1   0          --      63,853      top_backend
 74   top         d64af98   groute      -35.4      -0.2        -6.3    0          --      62,947      top_backend
 75   top         d64af98   droute 7    --         --          --      --         1498    62,947      top_backend
+76   tile        6297b6f   mend 18     --         --          --      --         88      79,107      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

@@ -64,6 +64,7 @@ named in each row; the run records are in `runs/`.
 | Top clock tree, placed | tiles within 30 ps of the mean | +13.4 ps at SS, +2.7 ps at FF; mean insertion 781 ps | `make top-cts`, commit 8bb371f |
 | Tile registers against the top's mean, routed (review R7) | within 30 ps at SS and FF | tile means -46.4 to +87.0 ps at SS (5 of 8 tiles over) and -33.5 to +42.2 ps at FF (2 over) | `make top-port-skew`, top database of commit 2b5b555 (miss) |
 | Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); resumed again: 3,223 counted, 552 after row 10, stopped by DRT-1231 in row 11; resumed once more: 2,351 counted (42.5 min), then 432, 189, 91 and 32 after rows 11 to 14 (47 to 14 min a row, 40.2 GB peak), stopped at its time bound with its database kept; handed to the ECO at that count; the ECO's route of its 6,634 changed nets counted 27,746 after its incremental pass (55.7 min, 37 GB) and stopped at its time bound with row 3 next | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1` with `ROUTE_MINUTES` of 270 at commit f11d027, 265 at fd15b30 and 160 at 4640dc9; `make tile-route TILE_ROUTE_ITERATIONS=14 ROUTE_RESUME=1` and `make tile-eco THREADS=14 TILE_ROUTE_ITERATIONS=14 ROUTE_MINUTES=100` at af4a92a; resumed: 25,839 counted (61.1 min), 18,029 after row 3 (136.5 min), `ROUTE_MINUTES=240` at abd579a (miss) |
+| Tile route mending, the route handed to the ECO (trial) | no violation | 315 nets rerouted (16.5 mm of wire) around the router's last 32 violations with every other wire held: 3,888, 1,496, 1,229, 701 and 534 after passes 0 to 4, 126 after pass 14, 88 after pass 18 (3.5 to 23 min a pass, 22 to 24 GB); stopped in pass 19 by the out-of-memory killer beside the top's route, nothing written | `flow/tile/mend.py` with the arguments of `make tile-mend TILE_MEND=1 MEND_MARGIN=0.5`, four threads, commit 6297b6f (miss) |
 | Tile global route, full route after the hold repair (trial) | no overflow, timing met | 0 overflow; setup -164.8 ps (TNS -62.0 ns), hold -23.0 ps; M6 at 64% of its adjusted capacity against 91% after the stage's incremental route | the tile's global route stage with that one change, in a copy of the tree at commit 5cffe9e, one thread (trial, not in the flow) |
 | Top global route | no overflow | pass 6: no overflow with 15% of each layer held back; setup -35.4 ps (TNS -0.2 ns) and hold -6.3 ps after the stage's repair. Pass 5, 25% held back: 61 tracks in 59 gcells at the south end of the spine, -424.8 ps, no repair | `make top-groute THREADS=1` at commit d64af98 on the views of the tile's route handed to the ECO; pass 5 at commit 5fcbc44 |
 | Top detailed route | no violation | pass 6: 32,693, 10,732, 10,812, 3,249, 2,381, 1,953, 1,686 and 1,498 after passes 0 to 7, stopped unfinished; pass 5: 47 after ten passes, all in the inner channel of tile row 0's banks (pass 4: 17) | `make top-route THREADS=8` at d64af98 (stopped); `make top-route`, commit 5fcbc44 (miss) |
@@ -160,6 +161,23 @@ named in each row; the run records are in `runs/`.
   drivers, the hold mending and full global route of the global route
   stage) are changes upstream of the route, so the next step is a rebuild
   with them rather than more rows of this route.
+- The route handed to the ECO keeps its 32 violations within 2 um of
+  (183, 68) um and at three single places. That spot is the densest group
+  of clock cells in the tile: 41 BUFx16f clock buffers, 32 of the tile's
+  784 clock gates and 44 scan flip-flops in 5.5 x 7.5 um, where the gates'
+  enables, the roots of the gated clocks and data nets cross. A mending
+  stage (`make tile-mend`, `flow/tile/mend.py`) reroutes the nets around
+  such violations with every other wire held in place, so that a router
+  run need not recheck the whole tile; its window check fails on the
+  unmended route (49 markers). On this route it rerouted 315 nets and went
+  from 3,888 violations after its first pass to 88 after its nineteenth,
+  no faster than the router's own rows, and was stopped by the
+  out-of-memory killer (24 GB beside the top's route) before it wrote
+  anything (run record *Tile back end*, Pass 7: mending the route handed
+  to the ECO). The spot needs the clock gates and their root buffers
+  spread at the rebuild. The final tile therefore still comes from the
+  route handed to the ECO (`make tile-final`, the default `TILE_ECO=0`),
+  as in run 69.
   Setup repair at global route crashed OpenROAD in its buffer-removal
   move, which the ECO leaves out.
 - The tile starts at 44% utilization, not the planned 54%, because at 54% it
@@ -270,7 +288,8 @@ counts as signed off.
 | `make ci` | the landing checks: testbench, mutants and coverage at both levels, the tile flow through placement with its floorplan check, and `signoff run --early` on both levels |
 | `make tile-place`, `make top-place` | one level through placement; every stage reruns only when the content of its inputs changes |
 | `make tile-route`, `make top-route` | scan, clock tree, global and detailed routing (the tile's route takes longer than a session; `TILE_ROUTE_ITERATIONS` caps it and `ROUTE_RESUME=1` resumes it from its last database, within `ROUTE_MINUTES`) |
-| `make tile-eco` | timing ECO on the routed tile and its route, before fill and the final database |
+| `make tile-eco` | timing ECO on the routed tile and its route; `TILE_ECO=1` takes its result to fill and the final database (by default the final tile comes from the detailed route) |
+| `make tile-mend` | reroutes the nets around the router's last violations with every other wire held, then checks the windows with the router's checker; `TILE_MEND=1` puts it before fill |
 | `make top-eco` | timing ECO on the routed top (not in the chain to the final database yet) |
 | `make flat`, `make top-checks` | flat timing of the die; scan shift through every chain, port-register skew and the SLVT share |
 | `make signoff` | every level to GDS, then `signoff run`, flat timing, port-register skew, the SLVT share and the reset simulation (not yet run through) |
