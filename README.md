@@ -27,7 +27,12 @@ minutes, crowded where the ECO's hold repair put its delay cells. Timed by
 signoff on that unfinished route, the ECO cleared the scan-input hold
 misses and the clock gates' slew misses, but setup reads -255.2 ps and
 the `id_data` window (-30.2 ps hold) stays, so the tile's fixes go into
-its next rebuild. The top's global route now holds back 15% of each layer
+its next rebuild, and the final tile comes from the route handed to the
+ECO again (`TILE_ECO=0`). Its last violations sit in the tile's densest
+group of clock cells (41 BUFx16f buffers and 32 clock gates in 5.5 x 7.5
+um); a new mending stage that reroutes only the nets there took them from
+3,888 to 88 in 19 passes and was stopped for memory (run 76), so that
+group is spread at the rebuild. The top's global route now holds back 15% of each layer
 instead of 25%: pass 6 (commit d64af98, on the views of the tile's route
 handed to the ECO) routed without overflow for the first time, so its
 repairs ran, and reads -35.4 ps setup and -6.3 ps hold at global route
