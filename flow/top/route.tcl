@@ -11,6 +11,13 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} {
   lappend route_arguments -droute_end_iter $::env(ROUTE_ITERATIONS)
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Write the database after each pass of the router, so that a route stopped
+# by the end of a session leaves its last pass behind
+file delete -force $out/route_snapshots
+file mkdir $out/route_snapshots
+set_debug_level DRT snapshot 1
+detailed_route_debug -snapshot_dir $out/route_snapshots
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1 {*}$route_arguments
 set violations [detailed_route_num_drvs]
 
