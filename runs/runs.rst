@@ -49,7 +49,9 @@ route, on the views of run 69's tile, and run 75 its detailed route,
 stopped unfinished during its ninth pass with the count after the eighth.
 Run 76 is the tile's route mending on run 69's route, with the router's
 count after its nineteenth pass (pass 18), stopped by the out-of-memory
-killer in the next; nothing was written.
+killer in the next; nothing was written. Run 77 is a trial of the tile's
+clock tree stage with a BUFx12 root buffer and padded clock gates (a
+star: two changes to the stage in a copy of the tree).
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
@@ -130,6 +132,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 74   top         d64af98   groute      -35.4      -0.2        -6.3    0          --      62,947      top_backend
 75   top         d64af98   droute 7    --         --          --      --         1498    62,947      top_backend
 76   tile        6297b6f   mend 18     --         --          --      --         88      79,107      tile_backend
+77   tile        bd1dc8d*  clock tree  -24.0      -4.5        -31.6   --         --      77,692      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.
