@@ -51,7 +51,8 @@ Run 76 is the tile's route mending on run 69's route, with the router's
 count after its nineteenth pass (pass 18), stopped by the out-of-memory
 killer in the next; nothing was written. Run 77 is a trial of the tile's
 clock tree stage with a BUFx12 root buffer and padded clock gates (a
-star: two changes to the stage in a copy of the tree).
+star: two changes to the stage in a copy of the tree), and run 78 the
+same with groups of 64 registers a gate copy and no padding.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
@@ -133,6 +134,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 75   top         d64af98   droute 7    --         --          --      --         1498    62,947      top_backend
 76   tile        6297b6f   mend 18     --         --          --      --         88      79,107      tile_backend
 77   tile        bd1dc8d*  clock tree  -24.0      -4.5        -31.6   --         --      77,692      tile_backend
+78   tile        bd1dc8d*  clock tree  -25.7      -5.3        -17.0   --         --      78,182      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.
