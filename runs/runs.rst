@@ -52,7 +52,8 @@ count after its nineteenth pass (pass 18), stopped by the out-of-memory
 killer in the next; nothing was written. Run 77 is a trial of the tile's
 clock tree stage with a BUFx12 root buffer and padded clock gates (a
 star: two changes to the stage in a copy of the tree), and run 78 the
-same with groups of 64 registers a gate copy and no padding.
+same with groups of 64 registers a gate copy and no padding; run 79 is run
+78 with each gate copy placed at its register nearest its group's centre.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
@@ -135,6 +136,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 76   tile        6297b6f   mend 18     --         --          --      --         88      79,107      tile_backend
 77   tile        bd1dc8d*  clock tree  -24.0      -4.5        -31.6   --         --      77,692      tile_backend
 78   tile        bd1dc8d*  clock tree  -25.7      -5.3        -17.0   --         --      78,182      tile_backend
+79   tile        bd1dc8d*  clock tree  -28.8      -7.2        -23.7   --         --      78,209      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

@@ -649,3 +649,32 @@ at up to 19.7 GB. It converges more slowly than pass 5's route, whose
 wires the placement's detours had spread out; where its violations lie
 was not read. Nothing after the route (fill, the final database, the
 GDS, signoff) has run on pass 6.
+
+Pass 6: the detailed route again, without an end in the session
+-----------------------------------------------------------------
+
+The route of pass 6 was run again from its global route with up to 30
+router passes (``make top-route THREADS=8 TOP_ROUTE_ITERATIONS=30``, the
+same copy of the tree at commit d64af98, on the views of run 69's tile),
+beside the tile's route mending and clock tree trials. Its first eight
+passes repeated the stopped run's counts exactly (the thread count is
+pinned), and it went on::
+
+  pass  8   1,449   8.7 min      pass 15     388   6.9 min
+  pass  9   1,156  11.8 min      pass 16     387  11.1 min
+  pass 10   1,027   9.0 min      pass 17   1,458   6.4 min
+  pass 11     845   8.1 min      pass 18     695  14.9 min
+  pass 12     638  11.0 min      pass 19     487  11.8 min
+  pass 13     556   8.2 min      pass 20     419   9.5 min
+  pass 14     481   9.7 min      pass 21     227   6.5 min
+
+at up to 25.5 GB. Pass 17 follows the router's schedule in ripping up
+whole workers at a new offset, hence its rise. The route converges far
+more slowly than pass 5's, which held back 25% of each layer in
+global routing (47 violations after ten passes, with 59 overflowing
+gcells): holding back 15% removed the overflow and let the stage's
+repairs run, but left the detailed router less room. The stage wrote no
+database between passes, so the route was lost when the session's work
+stopped; the route stage now writes one after each pass
+(``route_snapshots``, as the tile's does). Nothing after the route has run
+on pass 6.
