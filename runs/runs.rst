@@ -54,6 +54,8 @@ clock tree stage with a BUFx12 root buffer and padded clock gates (a
 star: two changes to the stage in a copy of the tree), and run 78 the
 same with groups of 64 registers a gate copy and no padding; run 79 is run
 78 with each gate copy placed at its register nearest its group's centre.
+Run 80 is the top of pass 6's detailed route run again with up to 30
+router passes, stopped in pass 25 with the count after pass 24.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
@@ -137,6 +139,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 77   tile        bd1dc8d*  clock tree  -24.0      -4.5        -31.6   --         --      77,692      tile_backend
 78   tile        bd1dc8d*  clock tree  -25.7      -5.3        -17.0   --         --      78,182      tile_backend
 79   tile        bd1dc8d*  clock tree  -28.8      -7.2        -23.7   --         --      78,209      tile_backend
+80   top         d64af98   droute 24   --         --          --      --         226     62,947      top_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

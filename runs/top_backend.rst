@@ -667,14 +667,18 @@ pinned), and it went on::
   pass 12     638  11.0 min      pass 19     487  11.8 min
   pass 13     556   8.2 min      pass 20     419   9.5 min
   pass 14     481   9.7 min      pass 21     227   6.5 min
+                                 pass 22     227   5.1 min
+                                 pass 23     226  17.3 min
+                                 pass 24     226   7.1 min
 
-at up to 25.5 GB. Pass 17 follows the router's schedule in ripping up
-whole workers at a new offset, hence its rise. The route converges far
-more slowly than pass 5's, which held back 25% of each layer in
+at up to 25.5 GB, with passes 0 and 1 taking 35.8 and 40.9 minutes beside
+the tile's mending. It was stopped in pass 25, after 5 hours, to leave
+time for the landing checks. Pass 17 follows the router's schedule in ripping up
+whole workers at a new offset, hence its rise. From pass 21 it stalls at
+226 to 227. The route converges far more slowly than pass 5's, which held back 25% of each layer in
 global routing (47 violations after ten passes, with 59 overflowing
 gcells): holding back 15% removed the overflow and let the stage's
 repairs run, but left the detailed router less room. The stage wrote no
-database between passes, so the route was lost when the session's work
-stopped; the route stage now writes one after each pass
+database between passes, so the route was lost when it was stopped; the route stage now writes one after each pass
 (``route_snapshots``, as the tile's does). Nothing after the route has run
 on pass 6.

@@ -37,8 +37,8 @@ instead of 25%: pass 6 (commit d64af98, on the views of the tile's route
 handed to the ECO) routed without overflow for the first time, so its
 repairs ran, and reads -35.4 ps setup and -6.3 ps hold at global route
 (pass 5: 59 overflowing gcells, -424.8 ps), but its detailed route
-converges far more slowly (227 violations after 22 passes, where pass 5
-had 47 after ten) and was stopped unfinished (TOP_PASS_END). The top's whole `signoff run`
+converges far more slowly (226 violations after 25 passes, where pass 5
+had 47 after ten) and was stopped unfinished. The top's whole `signoff run`
 has not been recorded, because its LVS runs out of memory (so did its DRC
 on pass 4), and its checks ran in groups of their own (see Open items). Flat timing, port-register skew, the SLVT share and the scan
 shift simulation have run on the whole die. No clean routed database
@@ -74,7 +74,7 @@ named in each row; the run records are in `runs/`.
 | Tile route mending, the route handed to the ECO (trial) | no violation | 315 nets rerouted (16.5 mm of wire) around the router's last 32 violations with every other wire held: 3,888, 1,496, 1,229, 701 and 534 after passes 0 to 4, 126 after pass 14, 88 after pass 18 (3.5 to 23 min a pass, 22 to 24 GB); stopped in pass 19 by the out-of-memory killer beside the top's route, nothing written | `flow/tile/mend.py` with the arguments of `make tile-mend TILE_MEND=1 MEND_MARGIN=0.5`, four threads, commit 6297b6f (miss) |
 | Tile global route, full route after the hold repair (trial) | no overflow, timing met | 0 overflow; setup -164.8 ps (TNS -62.0 ns), hold -23.0 ps; M6 at 64% of its adjusted capacity against 91% after the stage's incremental route | the tile's global route stage with that one change, in a copy of the tree at commit 5cffe9e, one thread (trial, not in the flow) |
 | Top global route | no overflow | pass 6: no overflow with 15% of each layer held back; setup -35.4 ps (TNS -0.2 ns) and hold -6.3 ps after the stage's repair. Pass 5, 25% held back: 61 tracks in 59 gcells at the south end of the spine, -424.8 ps, no repair | `make top-groute THREADS=1` at commit d64af98 on the views of the tile's route handed to the ECO; pass 5 at commit 5fcbc44 |
-| Top detailed route | no violation | pass 6: 32,693, 10,732, 10,812, 3,249, 2,381, 1,953, 1,686 and 1,498 after passes 0 to 7, stopped unfinished; run again to 30 passes: the same counts, then 1,027 after pass 10, 481 after pass 14, 227 after pass 21, and stopped with the session's work (TOP_PASS_END); pass 5: 47 after ten passes, all in the inner channel of tile row 0's banks (pass 4: 17) | `make top-route THREADS=8` at d64af98 (stopped), again with `TOP_ROUTE_ITERATIONS=30` (stopped); `make top-route`, commit 5fcbc44 (miss) |
+| Top detailed route | no violation | pass 6: 32,693, 10,732, 10,812, 3,249, 2,381, 1,953, 1,686 and 1,498 after passes 0 to 7, stopped unfinished; run again to 30 passes: the same counts, then 1,027 after pass 10, 481 after pass 14, 227 after pass 21, 226 after passes 23 and 24, and stopped in pass 25 with nothing written; pass 5: 47 after ten passes, all in the inner channel of tile row 0's banks (pass 4: 17) | `make top-route THREADS=8` at d64af98 (stopped), again with `TOP_ROUTE_ITERATIONS=30` (stopped); `make top-route`, commit 5fcbc44 (miss) |
 | Top final timing, flow report from its SPEF | no violation | setup -504.4 ps at SS, hold -177.7 ps (pass 4: -646.0 and -186.4 ps) | `make top-final`, commit 5fcbc44 (miss) |
 | Flat timing of the die | no violation | setup -1,012.5 ps at SS, hold -186.4 ps at FF | `make flat`, top database of commit 2b5b555 on the tile of commit 58d2ad1 (miss) |
 | L2 ready at the pins, placement | WNS at least -42 ps | +151.6 and +150.1 ps | `make top-place`, commit 53ad57d |
@@ -212,9 +212,9 @@ named in each row; the run records are in `runs/`.
   globally without overflow and repaired to -35.4 ps setup and -6.3 ps
   hold. Its detailed route converges far more slowly than pass 5's (25%
   held back, 47 violations after ten passes): run again to 30 passes, it
-  stood at 1,027 after pass 10 and 227 after pass 21, and was stopped
-  with the session's work (TOP_PASS_END; run record *Top back end*, Pass
-  6: the detailed route again). The stage kept no database between
+  stood at 1,027 after pass 10, 227 after pass 21 and 226 after pass 24,
+  and was stopped in pass 25 (run record *Top back end*, Pass 6: the
+  detailed route again). The stage kept no database between
   passes, so the route is lost; it now writes one after each pass. No
   signoff check has run on pass 6. The next top pass is to take the rebuilt
   tile's views and a layer adjustment between 15% and 25%, judged by
