@@ -30,9 +30,10 @@ the `id_data` window (-30.2 ps hold) stays, so the tile's fixes go into
 its next rebuild, and the final tile comes from the route handed to the
 ECO again (`TILE_ECO=0`). Its last violations sit in the tile's densest
 group of clock cells (41 BUFx16f buffers and 32 clock gates in 5.5 x 7.5
-um); a new mending stage that reroutes only the nets there took them from
-3,888 to 88 in 19 passes and was stopped for memory (run 76), so that
-group is spread at the rebuild. The top's global route now holds back 15% of each layer
+um). A new mending stage rerouted the 315 nets there with all other wires
+held: its router stood at 3,888 violations after its first pass and 88
+after its nineteenth, more than the 32 it started from, when it was
+stopped for memory (run 76). That group is to be spread at the rebuild. The top's global route now holds back 15% of each layer
 instead of 25%: pass 6 (commit d64af98, on the views of the tile's route
 handed to the ECO) routed without overflow for the first time, so its
 repairs ran, and reads -35.4 ps setup and -6.3 ps hold at global route
@@ -177,8 +178,8 @@ named in each row; the run records are in `runs/`.
   such violations with every other wire held in place, so that a router
   run need not recheck the whole tile; its window check fails on the
   unmended route (49 markers). On this route it rerouted 315 nets and went
-  from 3,888 violations after its first pass to 88 after its nineteenth,
-  no faster than the router's own rows, and was stopped by the
+  from 3,888 violations after its first pass to 88 after its nineteenth
+  (the route had 32 before), no faster than the router's own rows, and was stopped by the
   out-of-memory killer (24 GB beside the top's route) before it wrote
   anything (run record *Tile back end*, Pass 7: mending the route handed
   to the ECO). The spot needs the clock gates and their root buffers
