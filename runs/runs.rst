@@ -57,89 +57,89 @@ same with groups of 64 registers a gate copy and no padding; run 79 is run
 Run 80 is the top of pass 6's detailed route run again with up to 30
 router passes, stopped in pass 25 with the count after pass 24.
 
-===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
-No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC     Cells       Record
-===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
-1    tile        2136638   placement   -388.9     -2994.3     --      --         --      62,919      first_placement
-2    tile        8086d7c   placement   -179.3     -129.6      --      0.099      --      69,740      first_placement
-3    top         1c4791a   placement   -235.2     -17.8       --      --         --      56,050      top_placement
-4    tile        e1a8b91   placement   +50.7      0           --      --         --      64,125      first_placement
-5    top         9e61863   placement   -84.8      -0.25       --      --         --      55,854      top_placement
-6    tile        e1a8b91   clock tree  -197.8     -53.5       -26.2   --         --      70,626      tile_backend
-7    tile        e1a8b91   groute      -161.8     -321.8      -59.1   0          --      74,383      tile_backend
-8    tile        fbca656   droute 0    --         --          --      --         72516   74,561      tile_backend
-9    tile        aa3bc3d   groute      -51.5      -13.9       -51.5   0          --      77,574      tile_backend
-10   tile        aa3bc3d   groute      -176.6     -32.8       -56.2   0          --      78,479      tile_backend
-11   tile        aa3bc3d   droute 0    --         --          --      --         51992   78,479      tile_backend
-12   tile        58d2ad1   cts         -50.0      -42.6       -29.7   --         --      78,184      tile_backend
-13   tile        58d2ad1   groute      -518.1     -309.5      -44.5   0          --      80,125      tile_backend
-14   top         58d2ad1   clock tree  -110.6     -25.7       0.0     --         --      61,959      top_backend
-15   top         58d2ad1   groute      -177.4     -46.5       -27.0   205        --      --          top_backend
-16   top         261ffd2   clock tree  -839.5     -86.5       0.0     --         --      63,464      top_backend
-17   top         261ffd2   groute      --         --          --      269        --      63,464      top_backend
-18   tile        58d2ad1   droute 0    --         --          --      --         52445   80,125      tile_backend
-19   tile        58d2ad1   droute 1    --         --          --      --         14668   80,125      tile_backend
-20   tile        58d2ad1   signoff     -448.7     -303.9      -31.9   --         52445   77,749      tile_backend
-21   tile        ce0100a   cts         -56.4      -43.9       -24.5   --         --      76,497      tile_backend
-22   tile        ce0100a   groute      -418.6     -384.3      -48.8   0          --      78,643      tile_backend
-23   tile        56f52a0   cts         -59.9      -51.1       -23.3   --         --      78,509      tile_backend
-24   tile        56f52a0   groute      -2178.0    -2118.0     -73.8   0          --      80,482      tile_backend
-25   top         74330d4   clock tree  -213.7     -58.5       0.0     --         --      63,200      top_backend
-26   top         74330d4   groute      --         --          --      67         --      63,200      top_backend
-27   tile        635ce36   signoff     -448.7     -303.9      -31.9   --         341     77,749      tile_backend
-28   tile        56f52a0   droute 0    --         --          --      --         27934   80,482      tile_backend
-29   tile        03f559d   cts         -44.7      -28.3       -29.4   --         --      78,544      tile_backend
-30   tile        03f559d   groute      -485.6     -679.9      -104.6  0          --      80,332      tile_backend
-31   top         8bb371f   clock tree  -217.2     -68.8       0.0     --         --      63,853      top_backend
-32   top         8bb371f   groute      -596.3     -600.0      -163.4  40         --      63,853      top_backend
-33   top         8bb371f   droute 10   --         --          --      --         17      63,853      top_backend
-34   top         2b5b555   final       -646.0     -739.9      -186.4  --         --      41,423      top_backend
-35   die         2b5b555   flat SS     -1012.5    -3042.3     -159.9  --         --      663,415     top_backend
-36   die         2b5b555   flat FF     -401.7     -4.4        -186.4  --         --      663,415     top_backend
-37   top         e747b82   signoff     -646.0     -640.8      -186.4  --         --      41,423      top_backend
-38   top         5fcbc44   groute      -424.8     -352.0      -114.3  59         --      63,853      top_backend
-39   top         5fcbc44   droute 10   --         --          --      --         47      63,853      top_backend
-40   top         5fcbc44   final       -504.4     -602.6      -177.7  --         --      41,423      top_backend
-41   top         5fcbc44   signoff     -504.4     -536.2      -177.7  --         264245  41,423      top_backend
-42   tile        a26ab35   cts         -30.4      -7.3        -27.7   --         --      78,212      tile_backend
-43   tile        aa310dc   groute      -194.9     -99.4       -48.0   0          --      79,107      tile_backend
-44   tile        ee6830d   droute 0    --         --          --      --         82656   79,107      tile_backend
-45   tile        9fbc640   droute 1    --         --          --      --         23435   79,107      tile_backend
-46   tile        5ee61ba   resumed 0   --         --          --      --         25832   79,107      tile_backend
-47   tile        f11d027   step incr   --         --          --      --         25832   79,107      tile_backend
-48   tile        f11d027   row 3       --         --          --      --         3678    79,107      tile_backend
-49   tile        f11d027   row 4       --         --          --      --         1897    79,107      tile_backend
-50   tile        f11d027   row 5       --         --          --      --         1235    79,107      tile_backend
-51   tile        f11d027   row 6       --         --          --      --         878     79,107      tile_backend
-52   tile        f11d027   row 7       --         --          --      --         594     79,107      tile_backend
-53   tile        f11d027   row 8       --         --          --      --         398     79,107      tile_backend
-54   tile        f11d027   row 9       --         --          --      --         339     79,107      tile_backend
-55   tile        5cffe9e*  groute A    -757.1     -594.1      -68.8   0          --      79,107      tile_backend
-56   tile        5cffe9e*  groute C    -164.8     -62.0       -23.0   0          --      79,107      tile_backend
-57   tile        f11d027   step incr   --         --          --      --         1472    79,107      tile_backend
-58   tile        fd15b30   step incr   --         --          --      --         3223    79,107      tile_backend
-59   tile        fd15b30   row 10      --         --          --      --         552     79,107      tile_backend
-60   tile        4640dc9   step incr   --         --          --      --         2351    79,107      tile_backend
-61   tile        4640dc9   row 11      --         --          --      --         432     79,107      tile_backend
-62   tile        4640dc9   row 12      --         --          --      --         189     79,107      tile_backend
-63   tile        4640dc9   row 13      --         --          --      --         91      79,107      tile_backend
-64   tile        4640dc9   row 14      --         --          --      --         32      79,107      tile_backend
-65   tile        8e262d9*  eco cells   -95.3      -28.3       -10.7   --         --      --          tile_backend
-66   tile        af4a92a*  eco incr    --         --          --      --         4344420 81,262      tile_backend
-67   tile        af4a92a   eco cells   -60.8      -0.8        -19.9   0          --      81,262      tile_backend
-68   tile        af4a92a   eco incr    --         --          --      --         27746   81,262      tile_backend
-69   tile        af4a92a   signoff     -184.3     -262.6      -37.2   --         18      76,731      tile_backend
-70   tile        abd579a   eco incr    --         --          --      --         25839   81,262      tile_backend
-71   tile        abd579a   eco row 3   --         --          --      --         18029   81,262      tile_backend
-72   tile        abd579a*  signoff     -255.2     -250.8      -30.2   --         --      78,886      tile_backend
-73   top         d64af98*  groute      -341.2     -33.6       -44.1   0          --      63,853      top_backend
-74   top         d64af98   groute      -35.4      -0.2        -6.3    0          --      62,947      top_backend
-75   top         d64af98   droute 7    --         --          --      --         1498    62,947      top_backend
-76   tile        6297b6f   mend 18     --         --          --      --         88      79,107      tile_backend
-77   tile        bd1dc8d*  clock tree  -24.0      -4.5        -31.6   --         --      77,692      tile_backend
-78   tile        bd1dc8d*  clock tree  -25.7      -5.3        -17.0   --         --      78,182      tile_backend
-79   tile        bd1dc8d*  clock tree  -28.8      -7.2        -23.7   --         --      78,209      tile_backend
-80   top         d64af98   droute 24   --         --          --      --         226     62,947      top_backend
-===  ==========  ========  ==========  =========  ==========  ======  =========  ======  ==========  ==================
+===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
+No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC      Cells       Record
+===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
+1    tile        2136638   placement   -388.9     -2994.3     --      --         --       62,919      first_placement
+2    tile        8086d7c   placement   -179.3     -129.6      --      0.099      --       69,740      first_placement
+3    top         1c4791a   placement   -235.2     -17.8       --      --         --       56,050      top_placement
+4    tile        e1a8b91   placement   +50.7      0           --      --         --       64,125      first_placement
+5    top         9e61863   placement   -84.8      -0.25       --      --         --       55,854      top_placement
+6    tile        e1a8b91   clock tree  -197.8     -53.5       -26.2   --         --       70,626      tile_backend
+7    tile        e1a8b91   groute      -161.8     -321.8      -59.1   0          --       74,383      tile_backend
+8    tile        fbca656   droute 0    --         --          --      --         72516    74,561      tile_backend
+9    tile        aa3bc3d   groute      -51.5      -13.9       -51.5   0          --       77,574      tile_backend
+10   tile        aa3bc3d   groute      -176.6     -32.8       -56.2   0          --       78,479      tile_backend
+11   tile        aa3bc3d   droute 0    --         --          --      --         51992    78,479      tile_backend
+12   tile        58d2ad1   cts         -50.0      -42.6       -29.7   --         --       78,184      tile_backend
+13   tile        58d2ad1   groute      -518.1     -309.5      -44.5   0          --       80,125      tile_backend
+14   top         58d2ad1   clock tree  -110.6     -25.7       0.0     --         --       61,959      top_backend
+15   top         58d2ad1   groute      -177.4     -46.5       -27.0   205        --       --          top_backend
+16   top         261ffd2   clock tree  -839.5     -86.5       0.0     --         --       63,464      top_backend
+17   top         261ffd2   groute      --         --          --      269        --       63,464      top_backend
+18   tile        58d2ad1   droute 0    --         --          --      --         52445    80,125      tile_backend
+19   tile        58d2ad1   droute 1    --         --          --      --         14668    80,125      tile_backend
+20   tile        58d2ad1   signoff     -448.7     -303.9      -31.9   --         52445    77,749      tile_backend
+21   tile        ce0100a   cts         -56.4      -43.9       -24.5   --         --       76,497      tile_backend
+22   tile        ce0100a   groute      -418.6     -384.3      -48.8   0          --       78,643      tile_backend
+23   tile        56f52a0   cts         -59.9      -51.1       -23.3   --         --       78,509      tile_backend
+24   tile        56f52a0   groute      -2178.0    -2118.0     -73.8   0          --       80,482      tile_backend
+25   top         74330d4   clock tree  -213.7     -58.5       0.0     --         --       63,200      top_backend
+26   top         74330d4   groute      --         --          --      67         --       63,200      top_backend
+27   tile        635ce36   signoff     -448.7     -303.9      -31.9   --         341      77,749      tile_backend
+28   tile        56f52a0   droute 0    --         --          --      --         27934    80,482      tile_backend
+29   tile        03f559d   cts         -44.7      -28.3       -29.4   --         --       78,544      tile_backend
+30   tile        03f559d   groute      -485.6     -679.9      -104.6  0          --       80,332      tile_backend
+31   top         8bb371f   clock tree  -217.2     -68.8       0.0     --         --       63,853      top_backend
+32   top         8bb371f   groute      -596.3     -600.0      -163.4  40         --       63,853      top_backend
+33   top         8bb371f   droute 10   --         --          --      --         17       63,853      top_backend
+34   top         2b5b555   final       -646.0     -739.9      -186.4  --         --       41,423      top_backend
+35   die         2b5b555   flat SS     -1012.5    -3042.3     -159.9  --         --       663,415     top_backend
+36   die         2b5b555   flat FF     -401.7     -4.4        -186.4  --         --       663,415     top_backend
+37   top         e747b82   signoff     -646.0     -640.8      -186.4  --         --       41,423      top_backend
+38   top         5fcbc44   groute      -424.8     -352.0      -114.3  59         --       63,853      top_backend
+39   top         5fcbc44   droute 10   --         --          --      --         47       63,853      top_backend
+40   top         5fcbc44   final       -504.4     -602.6      -177.7  --         --       41,423      top_backend
+41   top         5fcbc44   signoff     -504.4     -536.2      -177.7  --         264245   41,423      top_backend
+42   tile        a26ab35   cts         -30.4      -7.3        -27.7   --         --       78,212      tile_backend
+43   tile        aa310dc   groute      -194.9     -99.4       -48.0   0          --       79,107      tile_backend
+44   tile        ee6830d   droute 0    --         --          --      --         82656    79,107      tile_backend
+45   tile        9fbc640   droute 1    --         --          --      --         23435    79,107      tile_backend
+46   tile        5ee61ba   resumed 0   --         --          --      --         25832    79,107      tile_backend
+47   tile        f11d027   step incr   --         --          --      --         25832    79,107      tile_backend
+48   tile        f11d027   row 3       --         --          --      --         3678     79,107      tile_backend
+49   tile        f11d027   row 4       --         --          --      --         1897     79,107      tile_backend
+50   tile        f11d027   row 5       --         --          --      --         1235     79,107      tile_backend
+51   tile        f11d027   row 6       --         --          --      --         878      79,107      tile_backend
+52   tile        f11d027   row 7       --         --          --      --         594      79,107      tile_backend
+53   tile        f11d027   row 8       --         --          --      --         398      79,107      tile_backend
+54   tile        f11d027   row 9       --         --          --      --         339      79,107      tile_backend
+55   tile        5cffe9e*  groute A    -757.1     -594.1      -68.8   0          --       79,107      tile_backend
+56   tile        5cffe9e*  groute C    -164.8     -62.0       -23.0   0          --       79,107      tile_backend
+57   tile        f11d027   step incr   --         --          --      --         1472     79,107      tile_backend
+58   tile        fd15b30   step incr   --         --          --      --         3223     79,107      tile_backend
+59   tile        fd15b30   row 10      --         --          --      --         552      79,107      tile_backend
+60   tile        4640dc9   step incr   --         --          --      --         2351     79,107      tile_backend
+61   tile        4640dc9   row 11      --         --          --      --         432      79,107      tile_backend
+62   tile        4640dc9   row 12      --         --          --      --         189      79,107      tile_backend
+63   tile        4640dc9   row 13      --         --          --      --         91       79,107      tile_backend
+64   tile        4640dc9   row 14      --         --          --      --         32       79,107      tile_backend
+65   tile        8e262d9*  eco cells   -95.3      -28.3       -10.7   --         --       --          tile_backend
+66   tile        af4a92a*  eco incr    --         --          --      --         4344420  81,262      tile_backend
+67   tile        af4a92a   eco cells   -60.8      -0.8        -19.9   0          --       81,262      tile_backend
+68   tile        af4a92a   eco incr    --         --          --      --         27746    81,262      tile_backend
+69   tile        af4a92a   signoff     -184.3     -262.6      -37.2   --         18       76,731      tile_backend
+70   tile        abd579a   eco incr    --         --          --      --         25839    81,262      tile_backend
+71   tile        abd579a   eco row 3   --         --          --      --         18029    81,262      tile_backend
+72   tile        abd579a*  signoff     -255.2     -250.8      -30.2   --         --       78,886      tile_backend
+73   top         d64af98*  groute      -341.2     -33.6       -44.1   0          --       63,853      top_backend
+74   top         d64af98   groute      -35.4      -0.2        -6.3    0          --       62,947      top_backend
+75   top         d64af98   droute 7    --         --          --      --         1498     62,947      top_backend
+76   tile        6297b6f   mend 18     --         --          --      --         88       79,107      tile_backend
+77   tile        bd1dc8d*  clock tree  -24.0      -4.5        -31.6   --         --       77,692      tile_backend
+78   tile        bd1dc8d*  clock tree  -25.7      -5.3        -17.0   --         --       78,182      tile_backend
+79   tile        bd1dc8d*  clock tree  -28.8      -7.2        -23.7   --         --       78,209      tile_backend
+80   top         d64af98   droute 24   --         --          --      --         226      62,947      top_backend
+===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.
