@@ -64,7 +64,11 @@ Tile bench, issue reference        survivor 23 by hand: the lane sum of slot 2  
 ``csl_tile.sby``,                  the issue rule allowing 13 buffers (scratch     induction step fails, ``DONE (FAIL, rc=2)``
 pool_reservations                  copy of ``csl_issue.sv``)
 ``csl_list.sby``, reread_counts    a release requested with no closed fill         induction step fails, ``DONE (FAIL, rc=2)``
-                                   waiting (scratch copy of ``csl_slot_state.sv``)
+                                   waiting (scratch copy of
+                                   ``csl_slot_state.sv``)
+``mend_check.tcl``                 the tile's route before mending (run 69's       ``mend_check: 49 markers in the mended
+                                   route), read with the mending trial's           windows``, exit 1
+                                   windows
 =================================  ==============================================  ===============================================
 
 Back-end checks
