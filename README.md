@@ -86,7 +86,7 @@ named in each row; the run records are in `runs/`.
 | Tile DRC, LVS | clean | DRC passes (52 of 260 windows, stock classes of error not judged); LVS traces the router's 2 shorts | `signoff run`, run 69, tile of pass 7 handed to the ECO, commit af4a92a (LVS miss) |
 | Tile `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL as run: 19 checks pass; DRC and clocks failed only on their stale pending rows, since removed and confirmed by `--only drc,clocks`; routing, IR, LVS, slack and electrical are open in `signoff/pending` | `signoff run signoff/csl_tile.toml -j 14 --record`, run 69, commit af4a92a on the route handed to the ECO |
 | Top `signoff run` | SIGNOFF PASS | whole run not recorded. Pass 5, in runs of its own: DRC ran to its end (36 min, 7.9 GB; 18 rules fail, 12,193 of the markers in the grid's V6 arrays, since respaced), IR 2.28% and 2.12%, setup -504.4 ps at SS and hold -177.7 ps at FF, port-register skew 193.1 ps, 918 slew and 32 capacitance violations; parasitics, corners, exceptions, constraints and sdc pass. Pass 4 (function, coverage, mutants, gate simulation 20 of 20, equivalence, structure, crossings, placement, grid, power, macros pass; LVS stopped at 40 GB) | pass 5: top database of commit 5fcbc44; pass 4: commits e747b82 and 716b9f2 on the top database of commit 2b5b555; each miss in `signoff/pending` |
-| Landing checks | `make ci` passes | pass in 18 min 24 s on a clean clone with an empty home, coverage and the tile bench included, beside the top's detailed route | `.ci/run`, commit 553d737 (later commits change documents and pending rows only; `signoff run --only lock` reads both configurations with them) |
+| Landing checks | `make ci` passes | pass in about 16 minutes on a clean clone with an empty home, coverage and the tile bench included, with the machine otherwise idle | `.ci/run`, commit 0c31c52 (later commits change documents only; `signoff run --only lock` reads both configurations with them) |
 
 ## Open items
 
