@@ -152,6 +152,10 @@ foreach index [lsort -integer [dict keys $banks]] {
     set box1 [$pair1 getBBox]
     set expected0 [expr {$west ? "MY" : "R0"}]
     set expected1 [expr {$west ? "R0" : "MY"}]
+    if {$half eq "upper"} {
+      set expected0 [dict get {R0 MX MY R180} $expected0]
+      set expected1 [dict get {R0 MX MY R180} $expected1]
+    }
     if {[$pair0 getOrient] ne $expected0 || [$pair1 getOrient] ne $expected1} {
       fail "bank group $index $half: orientations [$pair0 getOrient] and [$pair1 getOrient], expected $expected0 and $expected1"
     }
@@ -192,6 +196,42 @@ foreach index [lsort -integer [dict keys $banks]] {
   }
 }
 pass "bank group orientation, pair facing and channels"
+
+# Signal pins of a bank clear of an abutting bank by the M4 spacing to wide metal
+set wide_spacing 0.072
+set bank_insts {}
+dict for {index pairs} $banks {
+  dict for {pair halves} $pairs {
+    dict for {half inst} $halves {
+      lappend bank_insts $inst
+    }
+  }
+}
+foreach inst $bank_insts {
+  set box [$inst getBBox]
+  foreach other $bank_insts {
+    if {$other eq $inst} continue
+    set neighbour [$other getBBox]
+    if {[$neighbour xMax] <= [$box xMin] || [$neighbour xMin] >= [$box xMax]} continue
+    if {[$neighbour yMax] == [$box yMin]} {
+      set edge [$box yMin]
+    } elseif {[$neighbour yMin] == [$box yMax]} {
+      set edge [$box yMax]
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set pin [$iterm getBBox]
+      set gap [um [expr {min(abs([$pin yMin] - $edge), abs([$pin yMax] - $edge))}]]
+      if {$gap < $wide_spacing} {
+        fail [format "%s pin %s lies %.3f um from the edge shared with %s" \
+          [$inst getName] [[$iterm getMTerm] getName] $gap [$other getName]]
+      }
+    }
+  }
+}
+pass "bank pins clear of abutting banks"
 
 # Centre channel between the two pair-1 columns, and the list macros in it
 set centre_west [[dict get $banks 0 1 lower] getBBox]

@@ -117,6 +117,13 @@ foreach inst [$block getInsts] {
     set x [expr {$pair == 0 ? $column_a_east_x : $column_b_east_x}]
     set orientation [expr {$pair == 0 ? "R0" : "MY"}]
   }
+  # Flip the upper bank about its width. Its lowest pin lies 48 nm from its
+  # south edge, so abutted to the lower bank that pin sat within the 72 nm
+  # that M4 needs beside the lower bank's obstruction; its north edge keeps
+  # 168 nm.
+  if {$half eq "upper"} {
+    set orientation [dict get {R0 MX MY R180} $orientation]
+  }
   place_at $inst $x $y $orientation
   incr banks
 }

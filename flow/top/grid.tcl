@@ -62,7 +62,8 @@ proc define_top_grid {} {
   # 33 um carry it and leave M5 to the write bus. The halo keeps the channel's
   # straps off the pin edge only, so that they still reach a list macro
   # backed against a bank.
-  foreach {orientation halo} {R0 {1.0 0.3 0.0 0.3} MY {0.0 0.3 1.0 0.3}} {
+  foreach {orientation halo} {R0 {1.0 0.3 0.0 0.3} MX {1.0 0.3 0.0 0.3}
+    MY {0.0 0.3 1.0 0.3} R180 {0.0 0.3 1.0 0.3}} {
     set grid banks_$orientation
     define_pdn_grid -name $grid -macro -cells [list $bank_master] -orient $orientation \
       -voltage_domains CORE -halo $halo
