@@ -122,6 +122,15 @@ M4 and M5), because the macro placer moves a macro by up to one track to put
 its pins on the track grid. With the tile of 257.040 um the die is
 716.632 x 424.080 um (``make top-floorplan`` on commit 8f06add).
 
+The orientations in the table are those of the lower banks. Each upper bank
+is flipped about its width (MX over R0, R180 over MY). The bank's lowest pin
+lies 48 nm from its south edge, and the M4 rule asks 72 nm between a minimum
+wire and the wide obstruction of an abutting bank, so with both banks in one
+orientation the wire on that pin broke the rule at each of the 16 upper banks
+(the top's pass 7). Flipped, the two banks
+meet at their north edges, whose nearest pins are 168 nm away. The floorplan
+check fails on any bank pin within 72 nm of an abutting bank.
+
 Because the two pairs of a tile face each other across the inner channel,
 bit *i* of pair 0 and bit *i* of pair 1 leave their banks on the same M4
 track, and each read multiplexer sits between them. The two list macros are

@@ -13,6 +13,10 @@ Check                              Damage                                       
                                    ``disp_5_valid`` moved to the north edge        overlap, orientation, inner channel of
                                                                                    -23.314 um, pins not facing, cells in keep-outs,
                                                                                    pin on the wrong edge; exit 1
+``check_floorplan_top.tcl``        the top's placement of pass 7, whose upper      ``check_floorplan_top: FAIL, 24 findings``:
+                                   banks abut their lower banks unflipped          8 orientations, and 16 times ``pin rd_out[0]
+                                                                                   lies 0.048 um from the edge shared with`` the
+                                                                                   lower bank; exit 1
 Tile flow, unmatched constraint    an SDC name that matches nothing                the stage stops
 Tile flow, unconstrained endpoint  a port without an output delay                  placement stops at ``check_setup``
 Top flow, unmatched constraint     a dispatch port name that does not exist        ``1 names match nothing``, the stage stops
