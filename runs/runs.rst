@@ -72,7 +72,11 @@ top of pass 7 at global route: pass 6's clock-tree database routed with
 25% of each layer held back and the repairs run. Run 91 is the first
 pass of the tile's detailed route on run 89, stopped a minute into its
 second. Run 92 is the top's detailed route on run 90, to the end of its
-30 passes.
+30 passes. Run 93 resumed run 91's snapshot: three attempts stopped on
+DRT-1231 in the incremental pass, and a fourth finished that pass and
+stopped at its time bound before row 3, with the count shown. Run 94 is
+the top of pass 8 (upper banks flipped) from synthesis through global
+route, and run 95 its detailed route.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC      Cells       Record
@@ -169,6 +173,8 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 90   top         b8d0422   groute      -122.2     -20.5       -34.6   0          --       64,190      top_backend
 91   tile        b20c83a   droute 0    --         --          --      --         69395    81,356      tile_backend
 92   top         b8d0422   droute 29   --         --          --      --         18       64,190      top_backend
+93   tile        b20c83a   resumed 0   --         --          --      --         60745    81,356      tile_backend
+94   top         9575854   groute      -326.4     -99.2       -86.7   0          --       63,480      top_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

@@ -767,3 +767,54 @@ a blockage or an ECO of that wire) is not made. Nothing after the route
 (fill, the final database, the GDS, signoff) has run on pass 7, and its
 route database stays in that copy of the tree.
 
+
+Pass 8: the upper banks flipped
+-------------------------------
+
+The 16 repeated markers of pass 7 were read back from its routed database
+(a probe of the macros' pins and obstructions near the marker of bank 0,
+pair 0). Each upper bank abutted its lower bank at y = 56.736 um, both in
+the same orientation. The bank's LEF blocks M1 to M4 over its whole area,
+and its lowest pin (``rd_out[0]``, M4) lies 48 nm above its south edge::
+
+  obs   g_bank[0]...u_lower.u_macro M4 277.3440 9.9360 310.5940 56.7360
+  pin   g_bank[0]...u_upper.u_macro/rd_out[0] M4 310.5580 56.7840 310.5940 56.8080
+
+so the wire on that pin stood 48 nm from the lower bank's obstruction, a
+wide shape, where the M4 spacing table asks 72 nm between wide and
+minimum metal. The marker box (x = 310.558 to 310.594, y = 56.736 to
+56.784) is exactly that gap. The bank's highest pin (``clk``) lies 168 nm
+below its north edge. The floorplan now flips each upper bank about its
+width (MX over R0, R180 over MY), so that the two banks of a pair meet at
+their north edges, and the grid stage has macro grids for the two new
+orientations with the halos of their mirror images (commit 9575854). The
+floorplan check fails on a bank pin within 72 nm of an abutting bank; on
+pass 7's placement it found the 16 pins.
+
+Pass 8 is that floorplan built from the top's synthesis through global
+route in a copy of the tree (``make top-groute THREADS=4`` on the views of
+run 69's tile, run 94). The flip reverses the order of the upper banks'
+pins from south to north. The first global route overflowed in 25 gcells
+(pass 7, on pass 6's placement: 89)::
+
+  cts: done, 62419 instances, clk 792.6/502.1 ps, tiles -3.2/-0.7 ps from it (slow/fast), setup WNS -186.8 ps, TNS -53632.4 ps, hold WNS 0.0 ps
+  groute: overflow 25 after the first route
+  groute: before repair, setup WNS -380.9 ps, TNS -299671.5 ps, hold WNS -118.6 ps
+  groute: overflow 0 after repair
+  groute: done, 63480 instances, overflow 0, setup WNS -326.4 ps, TNS -99153.6 ps, hold WNS -86.7 ps
+
+in 2 hours 6 minutes for the stage. The setup repair stopped at -150.6 ps
+(RSZ-0062) and the hold repair at -20.8 ps, so most of the final miss
+comes from the incremental route after the repairs. The worst path is a
+fill register into bank 3's lower macro (``u_fill_0.data[107]``), whose
+launch clock (885.2 ps) is 110 ps later than the bank's (775.3 ps), and on
+which the hold repair put an HB4xp67 that now drives 22.8 fF of rerouted
+wire at a 530 ps slew (306.8 ps of delay)::
+
+     2   22.8  529.9  306.8 1333.7 ^ hold36593/Y (HB4xp67_ASAP7_75t_R)
+
+The fill registers feed every bank group, from the south end of the spine
+to tile row 3, so the near banks' hold and the far banks' setup pull the
+same nets both ways; the clock tree does not yet balance the banks to the
+fill registers. The stage runs no design-rule repair after its incremental
+route, which leaves slews like that one to the top's ECO.
