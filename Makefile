@@ -92,3 +92,8 @@ pictures: build/csl_top/4_place.odb build/csl_tile/4_place.odb
 tile-pictures: build/csl_tile/final.gds
 	$(PYTHON_EXE) scripts/render_gds.py build/csl_tile/final.gds runs/tile_routed.png
 	$(PYTHON_EXE) scripts/render_gds.py build/csl_tile/final.gds runs/tile_routed_window.png --window 130,44,142,48.4
+
+# Routed top from its GDS, the tiles' own layout included
+.PHONY: top-pictures
+top-pictures: build/csl_top/final.gds
+	$(PYTHON_EXE) scripts/render_gds.py build/csl_top/final.gds runs/top_routed.png --width 1200 --layers M2,M3,M4,M5,M6,M7

@@ -76,7 +76,9 @@ second. Run 92 is the top's detailed route on run 90, to the end of its
 DRT-1231 in the incremental pass, and a fourth finished that pass and
 stopped at its time bound before row 3, with the count shown. Run 94 is
 the top of pass 8 (upper banks flipped) from synthesis through global
-route, and run 95 its detailed route.
+route, and run 95 its detailed route; run 96 is signoff's routing check
+(``--only``) on pass 8's final database, its DRC column the markers and
+shorts that it read.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC      Cells       Record
@@ -175,6 +177,8 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 92   top         b8d0422   droute 29   --         --          --      --         18       64,190      top_backend
 93   tile        b20c83a   resumed 0   --         --          --      --         60745    81,356      tile_backend
 94   top         9575854   groute      -326.4     -99.2       -86.7   0          --       63,480      top_backend
+95   top         9575854   droute 30   --         --          --      --         17       63,480      top_backend
+96   top         9575854*  signoff     --         --          --      --         19       41,050      top_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

@@ -18,8 +18,11 @@ four surviving mutants harmless. No clean routed database exists at
 either level. The tile is being rebuilt (pass 8, commit b20c83a) from its
 scan database with a new clock tree and global route stage, and its
 detailed route's first pass left 69,395 violations (pass 7: 82,656, run
-91); the route does not end in one working session and resumes from the
-snapshot after that pass (`make tile-route ROUTE_RESUME=1`). What
+91). Resumed from that snapshot (`make tile-route ROUTE_RESUME=1`), three
+attempts stopped on pins without an access point (DRT-1231, new pins each
+time) part-way through the incremental pass, and a fourth counted 60,745
+violations after the whole pass (58 minutes on 8 threads) and stopped at
+its time bound with row 3 of the router's schedule next (run 93). What
 pass 8 changed and measured (run record *Tile back end*, Pass 8):
 
 - The clock tree builder moves every clock gate back among its registers,
@@ -55,6 +58,20 @@ after its repairs cleared them all: no overflow, setup -122.2 ps and hold
 route ended after 30 passes with 18 violations (pass 6: 226 after 25),
 16 of them the same spacing marker at each lower bank macro, and no
 antenna violation (run 92); nothing after the route has run on it.
+That marker was the upper bank's lowest pin, 48 nm from the lower bank's
+M4 obstruction where wide metal needs 72 nm. Pass 8 (commit 9575854)
+flips each upper bank about its width so that the banks of a pair meet at
+the edges whose pins are 168 nm away, and the floorplan check fails on a
+bank pin within 72 nm of an abutting bank. Its global route overflowed in
+25 gcells at first (pass 7: 89) and in none after the repairs, at setup
+-326.4 ps and hold -86.7 ps (run 94; a hold buffer of the repair drives
+rerouted wire on a fill register's path to bank 3). Its detailed route
+ended after 31 passes with 17 violations, none at a seam, all in the
+inner channel of tile row 0's bank group 0, and no antenna violation
+(run 95, run record *Top back end*, Pass 8). Fill, the final database
+and the GDS followed (die 717.5 x 424.1 um, picture in that record), and
+signoff's routing check, run on its own, reads 14 rule markers and 5
+shorts in that one spot and no open (run 96).
 The top's whole `signoff run` has not been recorded, because its LVS runs
 out of memory (so did its DRC on pass 4), and its checks ran in groups of
 their own (see Open items). Flat timing, port-register skew, the SLVT
@@ -88,12 +105,12 @@ records are in `runs/`.
 | Tile global route, present grid, padding and resistance-aware routing | no overflow, timing met | 0 overflow; setup -194.9 ps (TNS -99.4 ns), hold -48.0 ps after design rule and hold repair; first route -43.7 ps (pass 6: -485.6 ps, TNS -679.9 ns) | `make tile-groute`, commit aa310dc (miss) |
 | Top clock tree, placed | tiles within 30 ps of the mean | +13.4 ps at SS, +2.7 ps at FF; mean insertion 781 ps | `make top-cts`, commit 8bb371f |
 | Tile registers against the top's mean, routed (review R7) | within 30 ps at SS and FF | tile means -46.4 to +87.0 ps at SS (5 of 8 tiles over) and -33.5 to +42.2 ps at FF (2 over) | `make top-port-skew`, top database of commit 2b5b555 (miss) |
-| Tile detailed route, pass 8 | no violation | 69,395 violations after the router's first pass (88.5 min on 6 threads, 29.8 GB; pass 7: 82,656); stopped in its second pass, the snapshot after the first kept for a resume | `make tile-route THREADS=6`, commit b20c83a, run 91 (miss) |
+| Tile detailed route, pass 8 | no violation | 69,395 violations after the router's first pass (88.5 min on 6 threads, 29.8 GB; pass 7: 82,656); stopped in its second pass, the snapshot after the first kept for a resume. Resumed: three attempts stopped on DRT-1231 in the incremental pass (3, 3 and 1 pins), then 60,745 counted by the whole pass (57.8 min on 8 threads, 32 GB), stopped at the time bound with row 3 next | `make tile-route THREADS=6`, commit b20c83a, run 91; `make tile-route ROUTE_RESUME=1 THREADS=8` with `ROUTE_MINUTES` of 240 and 100 on the same tile flow (main at 9575854), run 93 (miss) |
 | Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); resumed again: 3,223 counted, 552 after row 10, stopped by DRT-1231 in row 11; resumed once more: 2,351 counted (42.5 min), then 432, 189, 91 and 32 after rows 11 to 14 (47 to 14 min a row, 40.2 GB peak), stopped at its time bound with its database kept; handed to the ECO at that count; the ECO's route of its 6,634 changed nets counted 27,746 after its incremental pass (55.7 min, 37 GB) and stopped at its time bound with row 3 next | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1` with `ROUTE_MINUTES` of 270 at commit f11d027, 265 at fd15b30 and 160 at 4640dc9; `make tile-route TILE_ROUTE_ITERATIONS=14 ROUTE_RESUME=1` and `make tile-eco THREADS=14 TILE_ROUTE_ITERATIONS=14 ROUTE_MINUTES=100` at af4a92a; resumed: 25,839 counted (61.1 min), 18,029 after row 3 (136.5 min), `ROUTE_MINUTES=240` at abd579a (miss) |
 | Tile route mending, the route handed to the ECO (trial) | no violation | 315 nets rerouted (16.5 mm of wire) around the router's last 32 violations with every other wire held: 3,888, 1,496, 1,229, 701 and 534 after passes 0 to 4, 126 after pass 14, 88 after pass 18 (3.5 to 23 min a pass, 22 to 24 GB); stopped in pass 19 by the out-of-memory killer beside the top's route, nothing written | `flow/tile/mend.py` with the arguments of `make tile-mend TILE_MEND=1 MEND_MARGIN=0.5`, four threads, commit 6297b6f (miss) |
 | Tile global route, full route after the hold repair (trial) | no overflow, timing met | 0 overflow; setup -164.8 ps (TNS -62.0 ns), hold -23.0 ps; M6 at 64% of its adjusted capacity against 91% after the stage's incremental route | the tile's global route stage with that one change, in a copy of the tree at commit 5cffe9e, one thread (trial, not in the flow) |
-| Top global route | no overflow | pass 7: 89 overflowing gcells after the first route with 25% held back, none after the repairs and their incremental route; setup -122.2 ps (TNS -20.5 ns) and hold -34.6 ps (`make build/csl_top/7_groute.odb THREADS=8` at commit b8d0422 on run 69's tile views, run 90). Pass 6: no overflow with 15% of each layer held back; setup -35.4 ps (TNS -0.2 ns) and hold -6.3 ps after the stage's repair. Pass 5, 25% held back: 61 tracks in 59 gcells at the south end of the spine, -424.8 ps, no repair | `make top-groute THREADS=1` at commit d64af98 on the views of the tile's route handed to the ECO; pass 5 at commit 5fcbc44 |
-| Top detailed route | no violation | pass 7: 34,182, 7,798, 7,578, 1,151 and 493 after passes 0 to 4, 146 after pass 9, 50 after pass 12, 18 after pass 29, no antenna violation, in about 85 minutes on 12 threads (24.9 GB), `make build/csl_top/8_route.odb THREADS=12 TOP_ROUTE_ITERATIONS=30` at commit b8d0422, run 92 (miss). pass 6: 32,693, 10,732, 10,812, 3,249, 2,381, 1,953, 1,686 and 1,498 after passes 0 to 7, stopped unfinished; run again to 30 passes: the same counts, then 1,027 after pass 10, 481 after pass 14, 227 after pass 21, 226 after passes 23 and 24, and stopped in pass 25 with nothing written; pass 5: 47 after ten passes, all in the inner channel of tile row 0's banks (pass 4: 17) | `make top-route THREADS=8` at d64af98 (stopped), again with `TOP_ROUTE_ITERATIONS=30` (stopped); `make top-route`, commit 5fcbc44 (miss) |
+| Top global route | no overflow | pass 8 (upper banks flipped): 25 overflowing gcells after the first route, none after the repairs; setup -326.4 ps (TNS -99.2 ns) and hold -86.7 ps, the repairs themselves ending at -150.6 and -20.8 ps (`make top-groute THREADS=4` at commit 9575854 on run 69's tile views, run 94). Pass 7: 89 overflowing gcells after the first route with 25% held back, none after the repairs and their incremental route; setup -122.2 ps (TNS -20.5 ns) and hold -34.6 ps (`make build/csl_top/7_groute.odb THREADS=8` at commit b8d0422 on run 69's tile views, run 90). Pass 6: no overflow with 15% of each layer held back; setup -35.4 ps (TNS -0.2 ns) and hold -6.3 ps after the stage's repair. Pass 5, 25% held back: 61 tracks in 59 gcells at the south end of the spine, -424.8 ps, no repair | `make top-groute THREADS=1` at commit d64af98 on the views of the tile's route handed to the ECO; pass 5 at commit 5fcbc44 |
+| Top detailed route | no violation | pass 8: 35,538, 8,761, 7,995, 1,755 and 1,305 after passes 0 to 4, 344 after pass 10, 132 after pass 15, 90 after pass 20, 17 after pass 30, all in the inner channel of tile row 0's bank group 0, none at the banks' seams, no antenna violation, in 1 h 54 min on 12 threads (24.0 GB), `make build/csl_top/8_route.odb THREADS=12 TOP_ROUTE_ITERATIONS=30` at commit 9575854, run 95 (miss). Pass 7: 34,182, 7,798, 7,578, 1,151 and 493 after passes 0 to 4, 146 after pass 9, 50 after pass 12, 18 after pass 29, no antenna violation, in about 85 minutes on 12 threads (24.9 GB), `make build/csl_top/8_route.odb THREADS=12 TOP_ROUTE_ITERATIONS=30` at commit b8d0422, run 92 (miss). pass 6: 32,693, 10,732, 10,812, 3,249, 2,381, 1,953, 1,686 and 1,498 after passes 0 to 7, stopped unfinished; run again to 30 passes: the same counts, then 1,027 after pass 10, 481 after pass 14, 227 after pass 21, 226 after passes 23 and 24, and stopped in pass 25 with nothing written; pass 5: 47 after ten passes, all in the inner channel of tile row 0's banks (pass 4: 17) | `make top-route THREADS=8` at d64af98 (stopped), again with `TOP_ROUTE_ITERATIONS=30` (stopped); `make top-route`, commit 5fcbc44 (miss) |
 | Top final timing, flow report from its SPEF | no violation | setup -504.4 ps at SS, hold -177.7 ps (pass 4: -646.0 and -186.4 ps) | `make top-final`, commit 5fcbc44 (miss) |
 | Flat timing of the die | no violation | setup -1,012.5 ps at SS, hold -186.4 ps at FF | `make flat`, top database of commit 2b5b555 on the tile of commit 58d2ad1 (miss) |
 | L2 ready at the pins, placement | WNS at least -42 ps | +151.6 and +150.1 ps | `make top-place`, commit 53ad57d |
@@ -103,7 +120,7 @@ records are in `runs/`.
 | Scan shift | every chain shifts | tile 16 of 16 chains on run 69's final netlist; top 136 of 136 (8 top chains and 128 tile chains) on its scan and final netlists | `scripts/scan_shift_sim.py` with the arguments of `make tile-scan-sim`, commit af4a92a; for the top, the script run by hand with the arguments of `make top-scan-sim`, commit e747b82 |
 | Tile DRC, LVS | clean | DRC passes (52 of 260 windows, stock classes of error not judged); LVS traces the router's 2 shorts | `signoff run`, run 69, tile of pass 7 handed to the ECO, commit af4a92a (LVS miss) |
 | Tile `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL as run: 19 checks pass; DRC and clocks failed only on their stale pending rows, since removed and confirmed by `--only drc,clocks`; routing, IR, LVS, slack and electrical are open in `signoff/pending` | `signoff run signoff/csl_tile.toml -j 14 --record`, run 69, commit af4a92a on the route handed to the ECO |
-| Top `signoff run` | SIGNOFF PASS | whole run not recorded. Pass 5, in runs of its own: DRC ran to its end (36 min, 7.9 GB; 18 rules fail, 12,193 of the markers in the grid's V6 arrays, since respaced), IR 2.28% and 2.12%, setup -504.4 ps at SS and hold -177.7 ps at FF, port-register skew 193.1 ps, 918 slew and 32 capacitance violations; parasitics, corners, exceptions, constraints and sdc pass. Pass 4 (function, coverage, mutants, gate simulation 20 of 20, equivalence, structure, crossings, placement, grid, power, macros pass; LVS stopped at 40 GB) | pass 5: top database of commit 5fcbc44; pass 4: commits e747b82 and 716b9f2 on the top database of commit 2b5b555; each miss in `signoff/pending` |
+| Top `signoff run` | SIGNOFF PASS | whole run not recorded. Pass 8, in runs of its own: routing open, 14 rule markers and 5 shorts in the inner channel of tile row 0's bank group 0 (x = 310.6 to 314.1 um, y = 21.3 to 32.9 um), no open, on run 69's tile views and GDS (`signoff run signoff/csl_top.toml --only routing` at commit 9575854, run 96). Pass 5, in runs of its own: DRC ran to its end (36 min, 7.9 GB; 18 rules fail, 12,193 of the markers in the grid's V6 arrays, since respaced), IR 2.28% and 2.12%, setup -504.4 ps at SS and hold -177.7 ps at FF, port-register skew 193.1 ps, 918 slew and 32 capacitance violations; parasitics, corners, exceptions, constraints and sdc pass. Pass 4 (function, coverage, mutants, gate simulation 20 of 20, equivalence, structure, crossings, placement, grid, power, macros pass; LVS stopped at 40 GB) | pass 5: top database of commit 5fcbc44; pass 4: commits e747b82 and 716b9f2 on the top database of commit 2b5b555; each miss in `signoff/pending` |
 | Landing checks | `make ci` passes | pass in about 16 minutes on a clean clone with an empty home, coverage and the tile bench included, with the machine otherwise idle | `.ci/run`, commit 0c31c52 (later commits change documents only; `signoff run --only lock` reads both configurations with them) |
 
 ## Open items
@@ -248,9 +265,21 @@ records are in `runs/`.
   -122.2 ps setup and -34.6 ps hold (run 90), and its detailed route
   ended after 30 passes with 18 violations: 16 spacing markers, one at
   each lower bank macro against the upper macro's `read_data[0]` wire,
-  and two shorts (run 92, run record *Top back end*, Pass 7). Fill, GDS
-  and signoff's checks are next. Pass 5, below, is the last top with
-  signoff figures.
+  and two shorts (run 92, run record *Top back end*, Pass 7). Pass 8
+  (commit 9575854) flips the upper banks, which removed that marker: its
+  detailed route ended after 31 passes with 17 violations, all in the
+  inner channel of tile row 0's bank group 0 at x = 310.6 to 319.8 um and
+  y = 21.3 to 34.0 um, where pass 5 also left its 47 (run 95). That
+  channel spot, the top's timing at global route (-326.4 ps, from the
+  fill registers' clock skew to the banks and a hold buffer on rerouted
+  wire, run 94), fill, GDS and signoff's checks are next. Pass 5, below,
+  is the last top with signoff figures.
+- Each resume of the tile's detailed route pays a whole incremental pass
+  (about an hour on 8 threads) before its repair rows, and on pass 8 the
+  first three attempts stopped on DRT-1231 part-way through that pass at
+  pins that the previous attempt had not met. Every pin had a preferred
+  access point in the database after the router's pin access, so the
+  cause is not there; it was not found.
 - Pass 5 was built on the views of the tile's capped route of pass 3.
   Its global route overflowed by one or two tracks in 59 gcells at
   the south end of the spine (picture in the run record *Top back end*:
