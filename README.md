@@ -374,7 +374,8 @@ counts as signed off.
 | `make signoff` | every level to GDS, then `signoff run`, flat timing, port-register skew, the SLVT share and the reset simulation (not yet run through) |
 | `make model` | the cycle model that sized the wave storage |
 | `make formal`, `make formal-bounded` | proofs for mutants that the benches cannot catch; the tile's wave-storage checks over the first cycles after reset |
-| `make pictures`, `make tile-pictures` | the layout pictures in `runs/`, placed and (tile) routed |
+| `make pictures`, `make tile-pictures`, `make top-pictures` | the layout pictures in `runs/`, placed and routed |
+| `make top-route TOP_ROUTE_ITERATIONS=30` | the top's detailed route with 30 passes after the first, as pass 8 ran; give the later top targets the same value, since it is part of the route's checksum |
 
 The test command is `make ci`, which `.ci/run` calls. Set `THREADS` to pin
 the thread count of the flow (4 by default).
