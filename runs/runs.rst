@@ -79,7 +79,8 @@ the top of pass 8 (upper banks flipped) from synthesis through global
 route, and run 95 its detailed route; run 96 is signoff's routing check
 (``--only``) on pass 8's final database, its DRC column the markers and
 shorts that it read, and run 97 signoff's timing group (``--only``) on
-the same database, with hold at the fast corner.
+the same database, with hold at the fast corner; run 98 is signoff's DRC
+(``--only``) on its GDS, the DRC column the judged markers.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC      Cells       Record
@@ -181,6 +182,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 95   top         9575854   droute 30   --         --          --      --         17       63,480      top_backend
 96   top         9575854*  signoff     --         --          --      --         19       41,050      top_backend
 97   top         9575854*  signoff     -421.7     -210.5      -111.7  --         --       41,050      top_backend
+98   top         9575854*  signoff     --         --          --      --         6        41,050      top_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.
