@@ -66,6 +66,11 @@ formal-bounded:
 	sby -f formal/csl_tile.sby -d build/formal/tile_bounded bounded
 	sby -f formal/csl_recompact.sby -d build/formal/recompact_bounded bounded
 
+# each hardened block at the top draws its own signoff run's power
+.PHONY: block-power
+block-power:
+	python3 scripts/check_block_power.py signoff/csl_top.toml csl_tile=$(SIGNOFF_OUT)/tile-full/report.json
+
 # four-state reset simulation: no control output unknown after reset
 .PHONY: reset-x
 reset-x:
@@ -73,7 +78,7 @@ reset-x:
 
 # the function checks and the flow side by side
 ci:
-	$(MAKE) -j 3 TILE_VIEWS_FROM=place bench-tile bench-top ci-flow reset-x
+	$(MAKE) -j 3 TILE_VIEWS_FROM=place bench-tile bench-top ci-flow reset-x block-power
 
 ci-flow: tile-ci
 	$(MAKE) early-tile early-top

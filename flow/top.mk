@@ -159,9 +159,12 @@ top-macro-views: $(TOP_MACRO_VIEWS)
 early-top: $(TOP_MACRO_VIEWS)
 
 # Static drop estimate of the present grid definition on the cells of an
-# earlier placed or routed top: make top-drop-estimate ODB=... SDC=... TAG=...
+# earlier placed or routed top, each tile at its signoff run's power:
+# make top-drop-estimate ODB=... SDC=... TAG=...
+TILE_REPORT ?= $(SIGNOFF_OUT)/tile-full/report.json
 top-drop-estimate:
-	$(call top_run,drop_estimate,ODB=$(ODB) SDC=$(SDC) TAG=$(TAG) KEEP_GRID=$(KEEP_GRID) SPLIT_PINS=$(SPLIT_PINS) $(TOP_OPENROAD) scripts/grid_drop_estimate.tcl)
+	$(call top_run,drop_estimate,ODB=$(ODB) SDC=$(SDC) TAG=$(TAG) KEEP_GRID=$(KEEP_GRID) SPLIT_PINS=$(SPLIT_PINS) \
+	  TILE_REPORT=$(TILE_REPORT) $(TOP_OPENROAD) scripts/grid_drop_estimate.tcl)
 
 # Supply bumps as signoff's power sources, from the final grid
 $(TOP_DIR)/bumps.sha: $(TOP_DIR)/final.odb scripts/bump_sources.tcl flow/top/views.tcl top-always
@@ -217,7 +220,7 @@ top-checks:
 	exit $$status
 
 # Signoff of the routed top, then the project's own checks
-top-signoff: top-gds top-macro-views top-bumps
+top-signoff: top-gds top-macro-views top-bumps block-power
 	@status=0; \
 	signoff run signoff/csl_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/top-full || status=1; \
 	$(MAKE) flat || status=1; \

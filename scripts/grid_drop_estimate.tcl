@@ -2,8 +2,8 @@
 #
 # Reads a placed or routed top (ODB), replaces its supply grid with the one
 # that flow/top/grid.tcl defines now (or keeps it with KEEP_GRID=1), and
-# runs OpenROAD's own grid analysis with each tile drawing 33.2 mW, the other
-# cells at 0.2 activity, M8 and M9 at 0.4 ohm a square and bumps of 16 um
+# runs OpenROAD's own grid analysis with each tile drawing the power of the
+# tile's signoff run (TILE_REPORT), the other cells at 0.2 activity, M8 and M9 at 0.4 ohm a square and bumps of 16 um
 # on a 50 um pitch. It is an estimate to compare grids on the same cells,
 # not the signoff figure: its power, corner and bump model differ.
 source flow/top/views.tcl
@@ -69,10 +69,22 @@ if {[info exists ::env(SPLIT_PINS)] && $::env(SPLIT_PINS) ne ""} {
 }
 read_sdc $::env(SDC)
 set_power_activity -global -activity 0.2
+
+# Take each tile's power from the tile's signoff run
+package require json
+set report_file $::env(TILE_REPORT)
+set handle [open $report_file]
+set report [json::json2dict [read $handle]]
+close $handle
+if {![dict exists $report figures power_mw]} {
+  error "drop estimate: no power_mw figure in $report_file"
+}
+set tile_mw [dict get $report figures power_mw]
+puts "drop estimate: each tile draws $tile_mw mW ($report_file)"
 set tiles 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tile_master} {
-    psm::set_inst_power $inst [sta::cmd_scene] 0.0332
+    psm::set_inst_power $inst [sta::cmd_scene] [expr {$tile_mw / 1000.0}]
     incr tiles
   }
 }

@@ -32,7 +32,8 @@ model = ["macros/fakeram_32x46.sv"]
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_32x46.lib", typical = "build/macro_views/fakeram_32x46.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_32x46.lib" }
 
 # The shading tile, hardened at its own level. Its whole signoff run (make
-# tile-signoff) is the one whose drc and lvs the top's decks take for its GDS.
+# tile-signoff) is the one whose drc and lvs the top's decks take for its GDS,
+# and each copy draws that run's power, so no macro_mw is given for it.
 [[macro]]
 name = "csl_tile"
 lef = "build/csl_tile/csl_tile.lef"
@@ -68,8 +69,3 @@ reason = "registers are 32-bit words; byte offsets within a word are ignored as 
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "bit 0 of every response is 0, since the block answers OKAY (0) or SLVERR (2) only, as the interface specification states"
-
-# Each tile draws its power through its own supply pins: 33.2 mW at the
-# power-virus workload in the tile's whole signoff run
-[power]
-macro_mw = { csl_tile = 33.2 }
