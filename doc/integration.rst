@@ -19,10 +19,11 @@ Resets
 ------
 
 Both resets are synchronous. Hold ``rst_n`` low for at least 8 ``clk``
-cycles and ``aresetn`` low for at least 2 ``aclk`` cycles. The ``clk`` logic
-enters and leaves reset four cycles after ``rst_n`` changes, so beats offered
-on the L2 ports in the four cycles after ``rst_n`` falls can still be
-accepted and are then lost. Start every burst again after the reset.
+cycles and ``aresetn`` low for at least 2 ``aclk`` cycles. The L2 ports can
+still accept beats for a few cycles after ``rst_n`` falls, and those beats are
+lost with the rest of their burst, so start every burst again after the
+reset. The ``clk`` edges at which the L2 and dispatch ports stop and start
+are given in *Greenfinch-CSL specification*, section Resets.
 
 Port timing
 -----------

@@ -23,7 +23,9 @@ Port                   Dir    Width   Function
 ``clk``                in     1       core clock, 1.2 GHz
 ``rst_n``              in     1       core reset, synchronous, active low
 ``aclk``               in     1       register clock, ``clk`` divided by two
-``aresetn``            in     1       register reset, synchronous to ``aclk``
+``aresetn``            in     1       register reset, synchronous to ``aclk``.
+                                      No AXI4-Lite ready or valid output is 1 in
+                                      a cycle whose opening edge sampled it low.
 ``scan_en``            in     1       1 in scan shift, 0 in functional mode
 ``scan_in``            in     8       top scan chain inputs
 ``scan_out``           out    8       top scan chain outputs
@@ -50,11 +52,15 @@ Port                   Dir    Width   Function
 A burst is exactly 16 beats, footprint 0 first, with ``first`` on beat 0
 and ``last`` on beat 15 only. A beat whose ``first`` or ``last`` disagrees
 with its position in the burst is written as its position says and sets
-``STATUS.L2_ERROR``. ``valid`` may drop between beats of a burst.
+``STATUS.L2_ERROR``. ``valid`` may drop between beats of a burst. A burst is
+under way from the transfer of its first beat to the transfer of its last. A
+beat that has not been taken may change or be withdrawn, and only the beat
+taken takes effect.
 
 ``l2_c_ready`` is low during ``rst_n`` reset, while ``CTRL.FILL_EN`` is 0
-between bursts, and while the next tile of the column has no pair that may be
-filled. Within a burst that has started, it is 1.
+between bursts, while the next tile of the column has no pair that may be
+filled, or while a release to the next tile waits. While a burst is under
+way, it is 1.
 
 Dispatch ports (``N`` = 0 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -114,11 +120,13 @@ Port                   Dir    Width   Function
 
 The slave takes one write and one read at a time. It accepts a write when
 both ``awvalid`` and ``wvalid`` are 1 and no write response is waiting, by
-raising ``awready`` and ``wready`` together for one cycle; the response
+raising ``awready`` and ``wready`` together for one cycle, and the response
 follows in the next cycle. It accepts a read when ``arvalid`` is 1 and no
-read data is waiting, by raising ``arready`` for one cycle; the data follows
-in the next cycle. ``awready``, ``wready`` and ``arready`` are registered, so
-a request is taken no earlier than one cycle after it is offered.
+read data is waiting, by raising ``arready`` for one cycle, and the data
+follows in the next cycle. ``awready``, ``wready`` and ``arready`` are
+registered, so a request is taken no earlier than one cycle after it is
+offered. A request that waits while the previous response is taken is
+accepted at the second ``aclk`` edge after the edge that takes the response.
 
 A write and a read accepted in the same cycle to the same register: the read
 returns the value from before the write. A read of a counter returns the
@@ -142,17 +150,29 @@ Offset      Name        Access  Reset    Contents
 0x1C        SCRATCH     RW      0        32 bits, no function
 ==========  ==========  ======  =======  ==============================================
 
+Bits that the table does not name read 0 and ignore writes.
+
 - ``FILL_EN`` at 0 lets a burst under way finish and then holds both
-  ``l2_c_ready`` low.
+  ``l2_c_ready`` low. A burst can still start up to the second ``clk`` edge
+  after the ``aclk`` edge that accepts the write.
 - ``CLEAR`` sets FILLED, DONE, WAVES, STALLS and ``L2_ERROR`` to zero once.
-  The ``clk`` side acts on the rising edge of the one-``aclk``-cycle pulse
-  only. The counters read zero from the fourth ``clk`` edge after the
-  ``aclk`` edge that accepts the write, and the events of the ``clk`` cycle
-  that ends at the first of those edges are lost.
+  The counters read zero from the fourth ``clk`` edge after the ``aclk`` edge
+  that accepts the write, and the events of the ``clk`` cycle that ends at
+  the first of those edges are lost. An error beat accepted after the
+  ``aclk`` edge that accepts the write sets ``L2_ERROR`` again. A ``CLEAR``
+  accepted while the ``clk`` logic is in reset has no effect, unless it is
+  accepted at the last ``aclk`` edge before the logic leaves reset (edge 3
+  or 4 of the count after ``rst_n`` rises in *Greenfinch-CSL
+  specification*, section Resets). It then loses the events of the first
+  ``clk`` cycle after the reset, the cycle that ends at edge 5.
 - ``BUSY`` is 1 while any slot is filled, any burst is under way, any tile
   holds a released descriptor or offers a dispatch beat, or a tile finished a
-  descriptor in the last 7 cycles (the depth from its last read to its last
-  wave closing). Tile busy bit *t* is that tile's part.
+  descriptor in the last 7 cycles, the depth from ``work_done`` to the first
+  beat of its last waves (*Greenfinch-CSL specification*, section Work
+  descriptors). Tile busy bit *t* is that tile's part. ``STATUS`` shows the
+  state of the ``clk`` cycle that ends one ``clk`` edge before the ``aclk``
+  edge that accepts the read, except ``L2_ERROR``, which follows the read
+  rule of the counters.
 - FILLED counts bursts whose last beat was accepted. DONE counts
   ``work_done`` pulses. WAVES counts beats taken with ``disp_N_last``.
   STALLS counts, for each port, cycles with ``valid`` 1 and ``ready`` 0.
@@ -205,12 +225,11 @@ Case                                          Outcome
 ============================================  =============================================
 List write and list read on one macro in one  The write (fill) goes first. The read
 cycle                                         (release) is made in the next free cycle.
-A burst opening and a release to one tile in  The release goes first unless ``ready`` for
-one cycle                                     the burst's first beat is already offered or
-                                              decided for the next cycle. The burst then
-                                              opens three to seven cycles later. Otherwise
-                                              the burst opens first, and a release into its
-                                              pair waits for its last beat.
+A burst opening and a release to one tile in  The release is made first, and ``ready``
+one cycle                                     offered for the burst's first beat and not
+                                              yet taken is withdrawn. A first beat taken
+                                              before that puts the burst under way, and a
+                                              release into its pair waits for its last beat.
 A fill into a pair that the tile is reading   Never happens: the burst waits until the
                                               tile's descriptors in that pair are done.
 A pair change while a burst is under way      Never happens: a release into a pair waits

@@ -51,7 +51,7 @@ Material list
 A material list entry is 46 bits. Bits 2:0 hold the material count minus
 one (1 to 8 materials). Material *k* (0 to 7) is in bits ``5k+7:5k+3``.
 Bits 45:43 are reserved: they are stored and otherwise ignored. A material
-ID may be listed twice, and is then processed once for each entry.
+ID may be listed more than once, and is then processed once for each entry.
 
 Quad
 ~~~~
@@ -129,11 +129,15 @@ Waves are sent in the order in which they close. Waves that close on the
 same footprint are sent in material-slot order, and within one slot the full
 wave goes before the wave closed at the end of the pass.
 
-A screen tile of *N* materials on whole coarse pixels gives at most
-``64/8 + N - 1`` waves, 15 for eight materials. The dispatch port sends one
-wave every four cycles, so a tile keeps the fill rate (one screen tile every
-64         cycles,        see Throughput) only while a screen tile needs at most 16 waves.
-Screen tiles that need more slow the fill ports; nothing is lost.
+A screen tile whose *N* list entries name different materials, on whole
+coarse pixels, gives at most ``64/8 + N - 1`` waves, 15 for eight materials.
+A material listed again adds its waves once more for each further entry.
+
+The dispatch port sends one wave every four cycles, so 16 waves fit in the 64
+cycles that a tile has for each screen tile at the fill rate (see
+Throughput). Every screen tile that needs at most 16 waves keeps the fill
+rate, whatever its quads. Screen tiles that need more slow the fill ports,
+and nothing is lost.
 
 L1 return bus slice
 ~~~~~~~~~~~~~~~~~~~
@@ -153,7 +157,8 @@ Cycle       Stage                 Work
 0           issue                 decides and registers ``id_read``, ``id_pair``,
                                   ``id_addr``
 1           bank                  the bank pair reads the word at the clock edge
-                                  that ends cycle 0; data reaches ``id_data``
+                                  that ends cycle 1, and ``id_data`` carries it
+                                  in cycle 2
 2           footprint register    captures ``id_data`` and the pass state
 3           match                 registers the per-slot pixel matches, coarse
                                   coverage and uniformity, and each slot's exact
@@ -241,19 +246,22 @@ Work descriptors
 
 The tile holds one descriptor for the screen tile that it is reading and can
 hold the next one. It asks for the next descriptor (``work_ready``) only when
-its holding register is empty and it is idle or has started the last pass of
-the current descriptor, so a released descriptor names a pair that the tile
-will read within one pass. When the next descriptor is held, its first read
-follows the last read of the current one in the next cycle; a descriptor
-taken in the cycle of that last read starts one cycle later. ``work_done`` pulses in the cycle
-after the last bank read of a descriptor; from then the tile never reads that
-slot again.
+its holding register is empty and it is idle or has issued the first read of
+the last pass of the current descriptor, so a released descriptor names a
+pair that the tile will read within one pass. When the next descriptor is
+held, its first read follows the last read of the current one in the next
+cycle. A descriptor taken in the cycle of that last read starts one cycle
+later.
+
+``work_done`` pulses in the cycle after the last bank read of a descriptor,
+seven cycles before the first beat of a wave closed on the descriptor's last
+footprint is offered. From then the tile never reads that slot again.
 
 Bank pairs and scheduling
 -------------------------
 
 Each tile owns two bank pairs of four screen-tile slots each. A pair word is
-512        bits,          bits 255:0 in the pair's lower bank and 511:256 in its upper bank.
+512 bits, bits 255:0 in the pair's lower bank and 511:256 in its upper bank.
 Slot *s* of a pair holds footprint *f* at address ``16*s + f``. The banks are
 single-port, so a pair is never read and written in the same cycle.
 
@@ -272,9 +280,9 @@ beats and fills one slot. Before it starts, the fill unit chooses the pair:
 
 If the tile has no candidate pair, the port waits (``l2_c_ready`` low) until
 it has one. Once chosen, the pair is marked as filling until the last beat
-has been written to the banks. A burst that has started is never held up, so
-within a burst the port accepts a beat in every cycle in which the L2 offers
-one.
+has been written to the banks. A burst under way (*Greenfinch-CSL interface
+specification*, section L2 fill ports) is never held up, so within it the
+port accepts a beat in every cycle in which the L2 offers one.
 
 Release and the pair rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,19 +298,19 @@ In steady state each tile receives one burst every 64 cycles and reads
 continuously. Its reads of one screen tile never span a burst into the same
 pair, so neither rule delays anything once the tiles keep the fill rate.
 
-A burst opens in the cycle in which ``l2_c_ready`` is first offered for its
-first beat. Whether it is offered is decided from the slot state two cycles
-before, and its pair and slot are chosen from the slot state of the cycle
-before. A release waiting for the tile that the next burst goes to is made
-first, unless ``ready`` for that burst has already been decided, and the port
-then offers ``ready`` three to seven cycles after the release has been made. Releases are requested in one cycle and granted in the next, and
-``work_valid`` follows three cycles after the grant, so from the cycle in which
-``work_ready`` rises a descriptor arrives five cycles later at the earliest.
-A release into a pair that a burst has opened waits until the burst's last
-beat has been written, so its grant may come up to 18 cycles after the burst
-opens. When a tile
-falls behind the fill rate, its released descriptors can hold both pairs, and
-the port then waits for that tile as well.
+Whether ``l2_c_ready`` is offered for a first beat is decided from the slot
+state two cycles before, and the burst's pair and slot are chosen from the
+slot state of the cycle before. Ready offered for a first beat that has not
+been taken is withdrawn when a release to that tile waits, and the release is
+made first. The port then offers ``ready`` three to seven cycles after the
+release has been made. A release into the pair of a burst under way waits
+until the burst's last beat has been written.
+
+Releases are requested in one cycle and granted in the next, and
+``work_valid`` follows three cycles after the grant, so from the cycle in
+which ``work_ready`` rises a descriptor arrives five cycles later at the
+earliest. When a tile falls behind the fill rate, its released descriptors
+can hold both pairs, and the port then waits for that tile as well.
 
 Throughput
 ~~~~~~~~~~
@@ -341,8 +349,8 @@ exactly once whatever its phase:
 Resets
 ~~~~~~
 
-Both resets are synchronous and active low. Only control state is reset;
-footprint data, quad and wave data and the L1 slice are not.
+Both resets are synchronous and active low. Only control state is reset.
+Footprint data, quad and wave data and the L1 slice are not.
 
 =============  ==========  ============================================  ===========
 Reset          Domain      Path                                          Minimum
@@ -350,22 +358,28 @@ Reset          Domain      Path                                          Minimum
 ``rst_n``      ``clk``     a port register and three pipeline registers  8 ``clk``
                            to every unit, so that the top and all tiles  cycles
                            enter and leave reset in the same cycle
-``aresetn``    ``aclk``    a port register                               2 ``aclk``
-                                                                         cycles
+``aresetn``    ``aclk``    a port register, and the port itself to the   2 ``aclk``
+                           AXI4-Lite ready and valid registers           cycles
 =============  ==========  ============================================  ===========
 
 The ``clk`` logic enters reset four cycles after ``rst_n`` falls and leaves
-it four cycles after ``rst_n`` rises. The minimum length of eight cycles
-covers that pipeline and the work and dispatch handshakes between the top and
-the tiles, which are registered on both sides. While the ``clk`` logic is in
-reset, ``l2_c_ready`` and ``disp_N_valid`` are low; every slot is free, every
-open wave and queued wave is dropped, and the counters read zero. A burst cut
-by the reset is lost, and the L2 must start again with a first beat.
+it four cycles after ``rst_n`` rises. Counting the first ``clk`` edge that
+samples ``rst_n`` low as edge 1, the L2 ports accept beats up to edge 4, a
+dispatch port can hand over a beat up to edge 5, and counter reads accepted
+from edge 7 return zero. Counting the first ``clk`` edge that samples
+``rst_n`` high as edge 1, the L2 ports can accept a beat from edge 7.
 
-``aresetn`` alone returns the registers to their reset values and drops any
-AXI4-Lite transfer in progress; the ``clk`` side goes on, and its counters
-keep their values. ``rst_n`` alone leaves ``CTRL`` and ``SCRATCH`` as they
-are.
+The minimum length of eight cycles covers the reset pipeline and the work
+and dispatch handshakes between the top and the tiles, which are registered on
+both sides. While the ``clk`` logic is in reset, ``l2_c_ready`` and
+``disp_N_valid`` are low, every slot is free, and every open wave and queued
+wave is dropped. A burst cut by the reset is lost, and the L2 must start
+again with a first beat.
+
+``rst_n`` clears ``L2_ERROR`` with the counters and leaves ``CTRL`` and
+``SCRATCH`` as they are. ``aresetn`` alone returns ``CTRL`` and ``SCRATCH``
+to their reset values and drops any AXI4-Lite transfer in progress. The
+``clk`` side goes on, and its counters and ``L2_ERROR`` keep their values.
 
 Modes
 ~~~~~
