@@ -158,7 +158,8 @@ Bits that the table does not name read 0 and ignore writes.
 - ``CLEAR`` sets FILLED, DONE, WAVES, STALLS and ``L2_ERROR`` to zero once.
   The counters read zero from the fourth ``clk`` edge after the ``aclk`` edge
   that accepts the write, and the events of the ``clk`` cycle that ends at
-  the first of those edges are lost. An error beat accepted after the
+  the first of those edges are lost. ``L2_ERROR`` is cleared one ``clk``
+  edge before the counters. An error beat accepted after the
   ``aclk`` edge that accepts the write sets ``L2_ERROR`` again. A ``CLEAR``
   accepted while the ``clk`` logic is in reset has no effect, unless it is
   accepted at the last ``aclk`` edge before the logic leaves reset (edge 3

@@ -376,8 +376,8 @@ both sides. While the ``clk`` logic is in reset, ``l2_c_ready`` and
 wave is dropped. A burst cut by the reset is lost, and the L2 must start
 again with a first beat.
 
-``rst_n`` clears ``L2_ERROR`` with the counters and leaves ``CTRL`` and
-``SCRATCH`` as they are. ``aresetn`` alone returns ``CTRL`` and ``SCRATCH``
+``rst_n`` clears ``L2_ERROR`` one ``clk`` edge before the counters and
+leaves ``CTRL`` and ``SCRATCH`` as they are. ``aresetn`` alone returns ``CTRL`` and ``SCRATCH``
 to their reset values and drops any AXI4-Lite transfer in progress. The
 ``clk`` side goes on, and its counters and ``L2_ERROR`` keep their values.
 
