@@ -610,13 +610,22 @@ module csl_tb;
 
     now = cycle;
     aclk_parity = int'(now % 2);
-    quiet = !ares_seen2;
+    quiet = !ares_seen1 || !ares_seen2;
     reset_now = !ares_seen1;
     aw_take = axi_awvalid && axi_awready && axi_wvalid && axi_wready;
     ar_take = axi_arvalid && axi_arready;
 
+    // The reset acts at the first edge that samples aresetn low, so the
+    // cycle that this edge opens already carries no valid or ready.
     if (axi_mon_on) begin
-      if (quiet) begin
+      if (reset_now) begin
+        if (axi_bvalid)
+          fail("axi_bvalid is 1 in an aclk cycle opened by an edge that sampled aresetn low");
+        if (axi_rvalid)
+          fail("axi_rvalid is 1 in an aclk cycle opened by an edge that sampled aresetn low");
+        if (axi_awready || axi_wready || axi_arready)
+          fail("AXI4-Lite ready in an aclk cycle opened by an edge that sampled aresetn low");
+      end else if (quiet) begin
         if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
           fail("AXI4-Lite ready or response while the register block is in reset");
       end else begin
@@ -678,7 +687,7 @@ module csl_tb;
     aw_ready_before = axi_awready;
     ar_ready_before = axi_arready;
 
-    // the register block resets at this edge and drops what is under way
+    // drop what was under way when the reset acted
     if (reset_now) begin
       b_waiting = 1'b0;
       r_waiting = 1'b0;
@@ -1134,6 +1143,67 @@ module csl_tb;
     reg_check(REG_ID, ID_EXPECTED, 32'hFFFF_FFFF, "ID after aresetn");
     step(200);
 
+    // write and read taken one aclk cycle apart, both responses waiting
+    $display("[%0d] aresetn with a SCRATCH write response and an ID read waiting", cycle);
+    reg_write(REG_SCRATCH, 32'h0F1E_2D3C);
+    align_aclk();
+    begin
+      longint offered;
+      longint reset_edge;
+      bit [1:0] valid_seen;
+
+      // offer the write, and the read once the write is sure to be taken
+      offered = cycle;
+      axi_awaddr = REG_SCRATCH;
+      axi_wdata = 32'hC3D2_E1F0;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+      while (!axi_awready)
+        step(1);
+      axi_araddr = REG_ID;
+      axi_arvalid = 1'b1;
+      while (aw_edge < offered)
+        step(1);
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      while (ar_edge <= aw_edge)
+        step(1);
+      axi_arvalid = 1'b0;
+      if (ar_edge != aw_edge + 2)
+        fail($sformatf("read of ID taken at edge %0d, expected one aclk cycle after the write at %0d", ar_edge,
+                       aw_edge));
+
+      // drive aresetn low after the next aclk edge
+      step(2);
+      if (!axi_bvalid || !axi_rvalid)
+        fail("write response or read data not waiting before aresetn");
+      aresetn = 1'b0;
+      reset_edge = cycle + 1;
+      $display("[%0d] aresetn first sampled low at edge %0d", cycle, reset_edge);
+
+      // check both clk halves of the first aclk cycle in reset
+      step(1);
+      valid_seen = 2'b00;
+      for (int half = 0; half < 2; half++) begin
+        step(1);
+        valid_seen |= {axi_bvalid, axi_rvalid};
+      end
+      if (valid_seen[1])
+        fail($sformatf("axi_bvalid is 1 in the aclk cycle after edge %0d, which sampled aresetn low", reset_edge));
+      if (valid_seen[0])
+        fail($sformatf("axi_rvalid is 1 in the aclk cycle after edge %0d, which sampled aresetn low", reset_edge));
+
+      // hold the reset for its minimum of two aclk cycles
+      step(1);
+      aresetn = 1'b1;
+      ctrl_value = 32'h1;
+      scratch_value = 32'h0;
+    end
+    reg_check(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after aresetn with responses waiting");
+    reg_check(REG_ID, ID_EXPECTED, 32'hFFFF_FFFF, "ID after aresetn with responses waiting");
+    step(200);
+
     // a write offered through the reset is taken only after it
     $display("[%0d] aresetn with a write offered", cycle);
     reg_write(REG_SCRATCH, 32'h5A5A_0F0F);
@@ -1237,15 +1307,15 @@ module csl_tb;
     if (!taken)
       fail("CTRL write was never accepted");
 
-    // The register block resets at the two aclk edges after aresetn is
-    // first sampled low. A write taken at the first of them is dropped.
+    // The response registers reset at the first aclk edge that samples
+    // aresetn low, so a write taken at that edge gets no response.
     ctrl_value = value & 32'h1;
     if (use_ares) begin
       scratch_value = 32'h0;
       if (accepted <= predicted + ares_fall + 2)
         ctrl_value = 32'h1;
     end
-    if (!answered && !(use_ares && accepted == predicted + ares_fall + 2))
+    if (!answered && !(use_ares && accepted == predicted + ares_fall))
       fail("CTRL write got no response");
     if (accepted != predicted)
       $display("[%0d] note: write accepted at edge %0d, predicted %0d", cycle, accepted, predicted);
