@@ -73,8 +73,9 @@ module csl_regs
   assign axi_wready = write_ready;
   assign axi_arready = read_ready;
 
-  // The ready registers also take aresetn straight from the port, so that
-  // no request is taken from the edge at which the block enters reset.
+  // The ready and response registers also take aresetn straight from the
+  // port, so that no transfer is taken or offered from the edge at which
+  // the block enters reset.
   always_ff @(posedge aclk) begin
     if (!aresetn || !reset_n) begin
       write_ready <= 1'b0;
@@ -87,7 +88,7 @@ module csl_regs
 
   // write channel
   always_ff @(posedge aclk) begin
-    if (!reset_n) begin
+    if (!aresetn || !reset_n) begin
       axi_bvalid <= 1'b0;
       axi_bresp <= OKAY;
     end else begin
@@ -135,7 +136,7 @@ module csl_regs
 
   // read channel
   always_ff @(posedge aclk) begin
-    if (!reset_n) begin
+    if (!aresetn || !reset_n) begin
       axi_rvalid <= 1'b0;
       axi_rresp <= OKAY;
     end else begin
