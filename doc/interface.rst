@@ -127,6 +127,9 @@ follows in the next cycle. ``awready``, ``wready`` and ``arready`` are
 registered, so a request is taken no earlier than one cycle after it is
 offered. A request that waits while the previous response is taken is
 accepted at the second ``aclk`` edge after the edge that takes the response.
+A response still waiting at the first edge that samples ``aresetn`` low is
+dropped. A write accepted at that edge gets no response, and a ``CLEAR`` in
+it still acts.
 
 A write and a read accepted in the same cycle to the same register: the read
 returns the value from before the write. A read of a counter returns the
