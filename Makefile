@@ -29,8 +29,8 @@ bench-top:
 early-tile: tile-place
 	signoff run signoff/csl_tile.toml --early build/csl_tile/4_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/tile-early
 
-early-top: top-synth $(TOP_TILE_VIEWS)
-	signoff run signoff/csl_top.toml --early build/csl_top/1_synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/top-early
+early-top: top-place
+	signoff run signoff/csl_top.toml --early build/csl_top/4_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/top-early
 
 model:
 	python3 model/tile_cycle_model.py
@@ -80,8 +80,13 @@ reset-x:
 ci:
 	$(MAKE) -j 3 TILE_VIEWS_FROM=place bench-tile bench-top ci-flow reset-x block-power
 
-ci-flow: tile-ci
-	$(MAKE) early-tile early-top
+# Both levels through placement and scan, with their floorplan, chain and
+# early checks. The placed top is the longest chain of stages, so it comes
+# first: beside the function checks the flow has one job slot, and make
+# would otherwise spend it on the tile's scan and checks.
+ci-flow:
+	$(MAKE) TILE_VIEWS_FROM=place top-place
+	$(MAKE) TILE_VIEWS_FROM=place top-ci early-top tile-ci early-tile
 
 # Layout pictures for the README and runs/, from the placed databases
 .PHONY: pictures

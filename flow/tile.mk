@@ -25,7 +25,7 @@ define tile_run
 	exit $$(cat $(TILE_DIR)/logs/$(1).status)
 endef
 
-.PHONY: tile-always tile-synth tile-floorplan tile-pdn tile-place tile-abstract tile-ci tile-clean \
+.PHONY: tile-always tile-synth tile-floorplan tile-pdn tile-place tile-abstract tile-ci tile-ci-floorplan tile-ci-chains tile-clean \
   tile-scan tile-cts tile-groute tile-route tile-eco tile-mend tile-final tile-gds tile-views tile-scan-sim tile-checks tile-signoff
 
 # Synthesis
@@ -200,9 +200,13 @@ tile-signoff: tile-gds tile-views
 	$(MAKE) tile-checks || status=1; \
 	exit $$status
 
-# Continuous integration: through placement, then the floorplan targets
-tile-ci: tile-place
+# Continuous integration: the floorplan targets on the placed tile, and
+# the chain targets once scan has stitched it
+tile-ci: tile-ci-floorplan tile-ci-chains
+tile-ci-floorplan: tile-place
 	$(call tile_run,check_floorplan,$(TILE_OPENROAD) scripts/check_floorplan_tile.tcl)
+tile-ci-chains: tile-scan scripts/check_scan_chains.tcl
+	$(call tile_run,check_chains,LEVEL=csl_tile $(TILE_OPENROAD) scripts/check_scan_chains.tcl)
 
 tile-clean:
 	rm -rf $(TILE_DIR)

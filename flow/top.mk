@@ -27,15 +27,17 @@ define top_checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Run a step with its log, and keep the step's exit status through tee
+# Run a step with its log and its time, and keep its exit status through tee
 define top_run
 	@echo "== $(1)"
 	@mkdir -p $(TOP_DIR)/logs
-	@{ $(2) 2>&1; echo $$? > $(TOP_DIR)/logs/$(1).status; } | tee $(TOP_DIR)/logs/$(1).log
-	@exit $$(cat $(TOP_DIR)/logs/$(1).status)
+	@start=$$(date +%s); \
+	{ $(2) 2>&1; echo $$? > $(TOP_DIR)/logs/$(1).status; } | tee $(TOP_DIR)/logs/$(1).log; \
+	echo "== $(1) took $$(($$(date +%s) - start)) s"; \
+	exit $$(cat $(TOP_DIR)/logs/$(1).status)
 endef
 
-.PHONY: top-always top-synth top-floorplan top-pdn top-place top-ci top-clean \
+.PHONY: top-always top-synth top-floorplan top-pdn top-place top-ci top-ci-floorplan top-ci-chains top-clean \
   top-scan top-cts top-groute top-route top-eco top-final top-gds top-macro-views top-bumps top-drop-estimate flat top-port-skew top-vt top-scan-sim top-checks top-signoff
 
 # Synthesis, the tile and the macros as black boxes
@@ -67,9 +69,13 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.sha
 	$(call top_run,4_place,$(TOP_OPENROAD) flow/top/place.tcl)
 top-place: $(TOP_DIR)/4_place.odb
 
-# Continuous integration: through placement, then the floorplan targets
-top-ci: top-place
+# Continuous integration: the floorplan targets on the placed top, and the
+# chain targets, the tiles' chains included, once scan has stitched it
+top-ci: top-ci-floorplan top-ci-chains
+top-ci-floorplan: top-place
 	$(call top_run,check_floorplan,$(TOP_OPENROAD) scripts/check_floorplan_top.tcl)
+top-ci-chains: top-scan scripts/check_scan_chains.tcl
+	$(call top_run,check_chains,LEVEL=csl_top $(TOP_OPENROAD) scripts/check_scan_chains.tcl)
 
 # Scan flops and eight chains, stitched by location
 TOP_STAGE := $(TOP_LOAD) flow/top/stage.tcl

@@ -73,6 +73,22 @@ pool_reservations                  copy of ``csl_issue.sv``)
 ``mend_check.tcl``                 the tile's route before mending (run 69's       ``mend_check: 49 markers in the mended
                                    route), read with the mending trial's           windows``, exit 1
                                    windows
+``check_scan_chains.tcl``, tile    the SI of chain 3's 500th flop moved to the     ``FAIL chain 3: 0 links after 499 flops``,
+                                   QN net of chain 5's 500th flop, on a copy of    ``FAIL chain 5: 2 links after 500 flops``,
+                                   the scanned tile                                ``FAIL 1342 scan flops are in no chain``,
+                                                                                   exit 1
+``check_scan_chains.tcl``, top     flops 9 and 10 of chain 2 taken out of it,      ``FAIL 2 scan flops are in no chain``,
+                                   and ``u_tile_3/scan_in[5]`` moved to the net    ``FAIL chains of 458 to 461 flops are not
+                                   of ``scan_in[6]``, on a copy of the scanned     balanced``, ``FAIL u_tile_3/scan_in[5] comes
+                                   top                                             from 'scan_tile_in[54]', not
+                                                                                   scan_tile_in[53]``, exit 1
+``check_scan_chains.tcl``, top     flop 100 of chain 4 clocked from ``aclk``       ``FAIL chain 4 is clocked by clk then aclk
+                                                                                   then clk then aclk``, exit 1
+``check_scan_chains.tcl``          a database that does not exist                  ``FAIL no database ...``, exit 1
+``check_floorplan_top.tcl``        ``u_tile_1`` moved 2 um north and bank group    ``check_floorplan_top: FAIL, 17 findings``:
+                                   6's upper pair-1 bank turned from R180 to R0,   ``channel below u_tile_1 is 11.936 um``,
+                                   on a copy of the placed top                     ``orientations MX and R0, expected MX and
+                                                                                   R180``, overlap, cells in keep-outs; exit 1
 =================================  ==============================================  ===============================================
 
 Back-end checks

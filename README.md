@@ -121,7 +121,7 @@ records are in `runs/`.
 | Tile DRC, LVS | clean | DRC passes (52 of 260 windows, stock classes of error not judged); LVS traces the router's 2 shorts | `signoff run`, run 69, tile of pass 7 handed to the ECO, commit af4a92a (LVS miss) |
 | Tile `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL as run: 19 checks pass; DRC and clocks failed only on their stale pending rows, since removed and confirmed by `--only drc,clocks`; routing, IR, LVS, slack and electrical are open in `signoff/pending` | `signoff run signoff/csl_tile.toml -j 14 --record`, run 69, commit af4a92a on the route handed to the ECO |
 | Top `signoff run` | SIGNOFF PASS | whole run not recorded. Pass 8, in runs of its own: routing open, 14 rule markers and 5 shorts in the inner channel of tile row 0's bank group 0 (x = 310.6 to 314.1 um, y = 21.3 to 32.9 um), no open, on run 69's tile views and GDS (`signoff run signoff/csl_top.toml --only routing` at commit 9575854, run 96); timing: corners, parasitics, sdc, constrained and exceptions pass, setup -421.7 ps at SS (2,737 endpoints), hold -111.7 ps at FF, 353 slew and 5 capacitance violations, port-register skew 141.0 ps, clock-pin slew 100.7 ps at TT, with no ECO (`--only timing`, run 97); DRC fails one rule, M4.S.2 with 6 markers, the three read inside the tiles' layout of run 69 (`--only drc`, 62 min, run 98). Pass 5, in runs of its own: DRC ran to its end (36 min, 7.9 GB; 18 rules fail, 12,193 of the markers in the grid's V6 arrays, since respaced), IR 2.28% and 2.12%, setup -504.4 ps at SS and hold -177.7 ps at FF, port-register skew 193.1 ps, 918 slew and 32 capacitance violations; parasitics, corners, exceptions, constraints and sdc pass. Pass 4 (function, coverage, mutants, gate simulation 20 of 20, equivalence, structure, crossings, placement, grid, power, macros pass; LVS stopped at 40 GB) | pass 5: top database of commit 5fcbc44; pass 4: commits e747b82 and 716b9f2 on the top database of commit 2b5b555; each miss in `signoff/pending` |
-| Landing checks | `make ci` passes | pass in about 16 minutes on a clean clone with an empty home, coverage and the tile bench included, with the machine otherwise idle | `.ci/run`, commit 0c31c52 (later commits change documents only; `signoff run --only lock` reads both configurations with them) |
+| Landing checks | `make ci` passes | pass in 23.9 minutes from an empty build folder, with both levels placed and scanned, beside another 8-thread route on the machine: the function checks took 18.1 minutes (top) and 20.0 (tile), the flow 21.4 minutes to the placed top and 2.5 more for scan, the floorplan and chain checks and the early runs; lock was not compared (no lock folder beside that clone) | `make ci THREADS=4`, on the commit that put the top and the chain checks into it |
 
 ## Open items
 
@@ -364,7 +364,7 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: testbench, mutants and coverage at both levels, the tile flow through placement with its floorplan check, and `signoff run --early` on both levels |
+| `make ci` | the landing checks: testbench, mutants and coverage at both levels; the tile, then the top on the placed tile's views, through placement and scan, each with its floorplan check and its scan chain check (16 chains in the tile and 8 at the top, balanced within one flop, and the tiles' 128 chains on their own top ports); and `signoff run --early` on both placed databases |
 | `make tile-place`, `make top-place` | one level through placement; every stage reruns only when the content of its inputs changes |
 | `make tile-route`, `make top-route` | scan, clock tree, global and detailed routing (the tile's route takes longer than a session; `TILE_ROUTE_ITERATIONS` caps it and `ROUTE_RESUME=1` resumes it from its last database, within `ROUTE_MINUTES`) |
 | `make tile-eco` | timing ECO on the routed tile and its route; `TILE_ECO=1` takes its result to fill and the final database (by default the final tile comes from the detailed route) |
