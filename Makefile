@@ -7,6 +7,7 @@ export THREADS
 
 include flow/tile.mk
 include flow/top.mk
+include flow/handoff.mk
 
 SIGNOFF_OUT := build/signoff-runs
 
@@ -15,6 +16,7 @@ SIGNOFF_OUT := build/signoff-runs
 help:
 	@echo "make ci          checks run on every landing (see README)"
 	@echo "make signoff     every level from RTL to GDS, then signoff and the project's own scripts"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "make model       the tile cycle model that sized the wave storage"
 	@echo "make formal      proofs for mutants that the benches cannot catch"
 

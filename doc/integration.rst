@@ -60,6 +60,44 @@ power-virus power.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, LEF, Liberty (slow and fast corner),
-netlist, SPEF and SDC of both levels under ``build/handoff/``. Figures that
-rest on the SRAM macros' typical-only views are estimates.
+``make handoff`` writes the views of both levels from their final
+databases into ``build/handoff/csl_tile/`` and ``build/handoff/csl_top/``,
+each file named after its level (``csl_tile`` or ``csl_top`` for NAME
+below). Make first builds whatever final database is missing, which takes
+hours.
+
+=====================  ================================  ====================================
+File                   Contents                          Written from
+=====================  ================================  ====================================
+``NAME.gds``           layout                            the final GDS
+``NAME.lef``           abstract: outline, pins and       the final database, in the slow
+                       obstructions                      corner's run
+``NAME_ss.lib``        timing model, slow corner         the final database with its SPEF,
+                                                         one OpenROAD run for each corner
+``NAME_ff.lib``        timing model, fast corner         as above
+``NAME.v``             netlist                           the final database
+``NAME.spef``          parasitics                        extraction in the finish stage
+``NAME_func.sdc``      constraints, functional mode      the mode's constraints, read by the
+                                                         timer on the final database with its
+                                                         SPEF and written out
+``NAME_shift.sdc``     constraints, scan shift mode      as above
+=====================  ================================  ====================================
+
+The top's netlist holds each tile as an instance of the cell ``csl_tile``,
+so read the tile's netlist and SPEF with it for flat timing. The top's GDS
+already contains the tiles' layout. The SRAM macros (``fakeram7_64x256``
+and ``fakeram_32x46``) stay empty cells in it, because the kit ships no
+layout for them, so you must merge the memory layouts at the chip.
+
+The timing models carry no derate and no clock uncertainty, and their
+clock ports are undriven, so apply your own. The block's own margins (5%
+on-chip variation, 10% on the SRAM macros, 25 ps setup and 8 ps hold
+uncertainty) are in the SDC files. The area in a timing model is the sum
+of its cells' areas; the outline is in the LEF.
+
+Each SDC file is valid for the layout it was written from. Its port
+budgets name the register that the final clock tree clocks nearest the
+mean arrival (``-reference_pin``), and its clocks are propagated. One
+SPEF serves both corners, because the kit's extraction rules have a single
+corner. Figures that rest on the SRAM macros' typical-only views are
+estimates.

@@ -38,7 +38,7 @@ define top_run
 endef
 
 .PHONY: top-always top-synth top-floorplan top-pdn top-place top-ci top-ci-floorplan top-ci-chains top-clean \
-  top-scan top-cts top-groute top-route top-eco top-final top-gds top-macro-views top-bumps top-drop-estimate flat top-port-skew top-vt top-scan-sim top-checks top-signoff
+  top-scan top-cts top-groute top-route top-eco top-final top-gds top-views top-macro-views top-bumps top-drop-estimate flat top-port-skew top-vt top-scan-sim top-checks top-signoff
 
 # Synthesis, the tile and the macros as black boxes
 TOP_MACRO_LIBERTY = $(TOP_KIT_LIBERTY)/fakeram7_64x256.lib $(TOP_KIT_LIBERTY)/fakeram_32x46.lib $(TILE_LIB_SLOW)
@@ -148,6 +148,24 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/11_gds.sha
 	  --cells $(TOP_GDS_CELLS) --block csl_tile $(TILE_GDS) \
 	  --black-box fakeram7_64x256 --black-box fakeram_32x46 $(TOP_DIR)/final.def $@)
 top-gds: $(TOP_DIR)/final.gds
+
+# Views for the chip: abstract LEF and one Liberty view a corner, each
+# corner in its own run, from the routed top. TOP_VIEWS_FROM=place writes
+# them from the placed top, to try the step before routing.
+TOP_VIEWS_FROM ?= final
+ifeq ($(TOP_VIEWS_FROM),place)
+TOP_VIEW_INPUTS = $(TOP_DIR)/4_place.odb
+else
+TOP_VIEW_INPUTS = $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef
+endif
+TOP_VIEW_RUN = VIEW_SOURCE=$(TOP_VIEWS_FROM) $(TOP_OPENROAD) flow/top/abstract.tcl
+$(TOP_DIR)/views.sha: $(TOP_VIEW_INPUTS) flow/top/abstract.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_VIEWS) top-always
+	$(top_checksum)
+$(TOP_DIR)/csl_top_ss.lib $(TOP_DIR)/csl_top.lef &: $(TOP_DIR)/views.sha
+	$(call top_run,12_views_slow,CORNER=slow $(TOP_VIEW_RUN))
+$(TOP_DIR)/csl_top_ff.lib: $(TOP_DIR)/views.sha
+	$(call top_run,12_views_fast,CORNER=fast $(TOP_VIEW_RUN))
+top-views: $(TOP_DIR)/csl_top.lef $(TOP_DIR)/csl_top_ss.lib $(TOP_DIR)/csl_top_ff.lib
 
 # Macro views for the power analysis, without the power that the limits already give
 MACRO_VIEWS := build/macro_views

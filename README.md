@@ -372,6 +372,7 @@ counts as signed off.
 | `make top-eco` | timing ECO on the routed top (not in the chain to the final database yet) |
 | `make flat`, `make top-checks` | flat timing of the die; scan shift through every chain, port-register skew and the SLVT share |
 | `make signoff` | every level to GDS, then `signoff run`, flat timing, port-register skew, the SLVT share and the reset simulation (not yet run through) |
+| `make handoff` | the GDS, abstract LEF, slow and fast Liberty, netlist, SPEF and the SDC of each mode of both levels in `build/handoff/`, from their final databases, which make builds first if they are missing (see the integration notes, Hand-off views); not yet run on final databases (`TILE_VIEWS_FROM=place TOP_VIEWS_FROM=place` writes the views and SDC from the placed ones) |
 | `make model` | the cycle model that sized the wave storage |
 | `make formal`, `make formal-bounded` | proofs for mutants that the benches cannot catch; the tile's wave-storage checks over the first cycles after reset |
 | `make pictures`, `make tile-pictures`, `make top-pictures` | the layout pictures in `runs/`, placed and routed |
