@@ -80,15 +80,14 @@ reset-x:
 
 # the function checks and the flow side by side
 ci:
-	$(MAKE) -j 3 TILE_VIEWS_FROM=place bench-tile bench-top ci-flow reset-x block-power
+	$(MAKE) -j 4 TILE_VIEWS_FROM=pdn bench-tile bench-top ci-flow reset-x block-power
 
 # Both levels through placement and scan, with their floorplan, chain and
-# early checks. The placed top is the longest chain of stages, so it comes
-# first: beside the function checks the flow has one job slot, and make
-# would otherwise spend it on the tile's scan and checks.
+# early checks. The top's stages are the longest chain, so they are named
+# first and take the tile's views from its power grid stage; the tile's
+# placement, scan and checks run beside them in the second job slot.
 ci-flow:
-	$(MAKE) TILE_VIEWS_FROM=place top-place
-	$(MAKE) TILE_VIEWS_FROM=place top-ci early-top tile-ci early-tile
+	$(MAKE) TILE_VIEWS_FROM=pdn top-ci early-top tile-ci early-tile
 
 # Layout pictures for the README and runs/, from the placed databases
 .PHONY: pictures

@@ -163,13 +163,16 @@ tile-gds: $(TILE_DIR)/final.gds
 
 # Views for the top: abstract LEF and one Liberty view a corner, each
 # corner in its own run, from the routed tile. The landing checks (make ci)
-# must not wait for routing, so they take the views from the placed tile.
+# take them from the tile's power grid stage, so that the top's stages run
+# beside the tile's placement; TILE_VIEWS_FROM=place takes the placed tile.
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
-TILE_VIEWS_FROM ?= place
+TILE_VIEWS_FROM ?= pdn
 endif
 TILE_VIEWS_FROM ?= final
 ifeq ($(TILE_VIEWS_FROM),place)
 TILE_VIEW_INPUTS = $(TILE_DIR)/4_place.odb
+else ifeq ($(TILE_VIEWS_FROM),pdn)
+TILE_VIEW_INPUTS = $(TILE_DIR)/3_pdn.odb
 else
 TILE_VIEW_INPUTS = $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef
 endif

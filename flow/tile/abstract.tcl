@@ -4,10 +4,13 @@ set out build/csl_tile
 set corner $::env(CORNER)
 set tag [string tolower [dict get $corner_tags $corner]]
 
-# Read the routed tile with its parasitics, or the placed tile for checks
-# that must not wait for routing
-if {[info exists ::env(VIEW_SOURCE)] && $::env(VIEW_SOURCE) eq "place"} {
+# Read the routed tile with its parasitics, or the placed or unplaced tile
+# for checks that must not wait for routing
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
+if {$source eq "place"} {
   set database $out/4_place.odb
+} elseif {$source eq "pdn"} {
+  set database $out/3_pdn.odb
 } else {
   set database $out/final.odb
 }
@@ -25,10 +28,13 @@ if {$database eq "$out/final.odb"} {
   read_spef $out/final.spef
   read_constraints constraints/csl_tile_func.sdc
   read_spef $out/final.spef
-} else {
+} elseif {$database eq "$out/4_place.odb"} {
   read_constraints constraints/csl_tile_func.sdc
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
+} else {
+  # Time the unplaced tile without wires
+  read_constraints constraints/csl_tile_func.sdc
 }
 
 # Slack of the corner with the tile's own derates and uncertainty

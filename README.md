@@ -364,7 +364,7 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: testbench, mutants and coverage at both levels; the tile, then the top on the placed tile's views, through placement and scan, each with its floorplan check and its scan chain check (16 chains in the tile and 8 at the top, balanced within one flop, and the tiles' 128 chains on their own top ports); and `signoff run --early` on both placed databases |
+| `make ci` | the landing checks: testbench, mutants and coverage at both levels; the tile and the top (on the views of the tile's power grid stage) through placement and scan, each with its floorplan check and its scan chain check (16 chains in the tile and 8 at the top, balanced within one flop, and the tiles' 128 chains on their own top ports); and `signoff run --early` on both placed databases; and the check that each tile at the top draws the power of the tile's own signoff run |
 | `make tile-place`, `make top-place` | one level through placement; every stage reruns only when the content of its inputs changes |
 | `make tile-route`, `make top-route` | scan, clock tree, global and detailed routing (the tile's route takes longer than a session; `TILE_ROUTE_ITERATIONS` caps it and `ROUTE_RESUME=1` resumes it from its last database, within `ROUTE_MINUTES`) |
 | `make tile-eco` | timing ECO on the routed tile and its route; `TILE_ECO=1` takes its result to fill and the final database (by default the final tile comes from the detailed route) |
