@@ -89,6 +89,13 @@ pool_reservations                  copy of ``csl_issue.sv``)
                                    6's upper pair-1 bank turned from R180 to R0,   ``channel below u_tile_1 is 11.936 um``,
                                    on a copy of the placed top                     ``orientations MX and R0, expected MX and
                                                                                    R180``, overlap, cells in keep-outs; exit 1
+``check_block_power.py``           the top's configuration as it stood, with       ``FAIL csl_tile: macro_mw fixes 33.2 mW instead
+                                   ``macro_mw = { csl_tile = 33.2 }``              of its signoff run's power``, exit 1
+``check_block_power.py``           the tile's report given as another run's        ``FAIL csl_tile: report is
+                                   (``build/signoff-runs/other/report.json``)      'build/signoff-runs/tile-full/report.json',
+                                                                                   its signoff run writes ...``, exit 1
+``grid_drop_estimate.tcl``, tile   a tile report without a ``power_mw`` figure     ``drop estimate: no power_mw figure in ...``,
+power                              (its reading part, run alone in OpenROAD)       error
 =================================  ==============================================  ===============================================
 
 Back-end checks

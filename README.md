@@ -15,7 +15,32 @@ tiles and holds the AXI4-Lite registers. The target is ASAP7 at 1.2 GHz.
 **Status: not signed off.** The RTL passes its testbench, mutant and
 coverage checks at both levels, and is frozen; `make formal` proves the
 four surviving mutants harmless. No clean routed database exists at
-either level. The tile is being rebuilt (pass 8, commit b20c83a) from its
+either level.
+
+The build folder of the present machine began empty, so the databases of
+every earlier pass named below are gone, and neither level has a routed
+database now. The tile was rebuilt from synthesis with its flow of pass 8
+(commit 305ad68, 8 threads): its clock tree and global route repeat runs
+88 and 89 exactly (80,758 and 81,356 cells, no overflow, setup -52.1 ps and
+hold -20.2 ps at global route; run 99). The usage map of that global route
+stands at 80 to 100% of the adjusted capacity over the whole tile, not in
+one spot. Its detailed route runs from that database (run 100). The top
+must be laid out again once the tile has a final database, and that run
+takes in the changes since pass 8:
+
+- The register block drops `axi_bvalid` and `axi_rvalid` at the first
+  `aclk` edge that samples `aresetn` low, as its ready outputs already
+  did (commit 72a10a6). Before, both stayed 1 for one more cycle, so a
+  master could take a response during reset.
+- Each tile at the top draws the power of the tile's own signoff run
+  (commit 9bf593d). The top's configuration had fixed it at 33.2 mW, pass
+  3's figure, against 34.27 mW in run 69.
+- `make handoff` writes the GDS, LEF, slow and fast Liberty, netlist, SPEF
+  and SDC of both levels (see the integration notes, Hand-off views). It
+  has run only on the placed databases.
+- `make ci` now also places and scans the top, and holds both levels to
+  their floorplan and scan chain targets (channels, macro orientation, pin
+  sides, 16 and 8 balanced chains). The tile is being rebuilt (pass 8, commit b20c83a) from its
 scan database with a new clock tree and global route stage, and its
 detailed route's first pass left 69,395 violations (pass 7: 82,656, run
 91). Resumed from that snapshot (`make tile-route ROUTE_RESUME=1`), three
@@ -86,8 +111,8 @@ records are in `runs/`.
 | Fill rate, eight materials | 32.0 pixels a clock | 32.000 | bench `+test=workload`, commit 53ad57d |
 | Fill rate, uneven screen tile | 32.0 pixels a clock | 32.000 | bench `+test=uneven`, commit 53ad57d |
 | Power virus, L2 beat every cycle | 20,000 cycles | every cycle | bench `+test=virus`, commit 8086d7c |
-| Testbench | every run passes | 10 of 10 runs at both levels | `signoff run --only lock,design,bench`, commit d4e82d4 |
-| Mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20; tile 29 of 30 and 19 of 20 with the tile bench (28 of 30 with the top's bench alone, which binds at a release) | `signoff run --only mutants`, benches of commit b7bc936 |
+| Testbench | every run passes | 10 of 10 runs at both levels; the top's runs check that no AXI4-Lite ready or valid output is 1 in a cycle opened by an edge that sampled `aresetn` low (they failed 2 of 10 runs on the register block before commit 72a10a6) | `signoff run --only lock,design,bench`, commit d4e82d4; top: `--only design,bench,mutants,coverage` at commit 72a10a6 |
+| Mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20 (again at commit 72a10a6, the same survivors); tile 29 of 30 and 19 of 20 with the tile bench (28 of 30 with the top's bench alone, which binds at a release) | `signoff run --only mutants`, benches of commit b7bc936 |
 | Coverage | 90% lines and branches | tile 100% (338 lines, 133 branches), top 100% (603 lines, 257 branches) | `signoff run --only coverage`, benches of commit b7bc936 |
 | Tile cells | about 25,000; signoff allows 1.5 times the 50,000 of the limits | 63,958 synthesized (pass), 78,509 after the clock tree | `signoff run` (size), commit 56f52a0 |
 | Top cells | about 14,000; signoff allows 1.5 times the 28,000 of the limits | 20,420 synthesized | `make top-synth`, commit 74330d4 |
@@ -105,7 +130,7 @@ records are in `runs/`.
 | Tile global route, present grid, padding and resistance-aware routing | no overflow, timing met | 0 overflow; setup -194.9 ps (TNS -99.4 ns), hold -48.0 ps after design rule and hold repair; first route -43.7 ps (pass 6: -485.6 ps, TNS -679.9 ns) | `make tile-groute`, commit aa310dc (miss) |
 | Top clock tree, placed | tiles within 30 ps of the mean | +13.4 ps at SS, +2.7 ps at FF; mean insertion 781 ps | `make top-cts`, commit 8bb371f |
 | Tile registers against the top's mean, routed (review R7) | within 30 ps at SS and FF | tile means -46.4 to +87.0 ps at SS (5 of 8 tiles over) and -33.5 to +42.2 ps at FF (2 over) | `make top-port-skew`, top database of commit 2b5b555 (miss) |
-| Tile detailed route, pass 8 | no violation | 69,395 violations after the router's first pass (88.5 min on 6 threads, 29.8 GB; pass 7: 82,656); stopped in its second pass, the snapshot after the first kept for a resume. Resumed: three attempts stopped on DRT-1231 in the incremental pass (3, 3 and 1 pins), then 60,745 counted by the whole pass (57.8 min on 8 threads, 32 GB), stopped at the time bound with row 3 next | `make tile-route THREADS=6`, commit b20c83a, run 91; `make tile-route ROUTE_RESUME=1 THREADS=8` with `ROUTE_MINUTES` of 240 and 100 on the same tile flow (main at 9575854), run 93 (miss) |
+| Tile detailed route, pass 8 | no violation | 69,395 violations after the router's first pass (88.5 min on 6 threads, 29.8 GB; pass 7: 82,656); stopped in its second pass, the snapshot after the first kept for a resume (lost with the machine's build folder). Resumed: three attempts stopped on DRT-1231 in the incremental pass (3, 3 and 1 pins), then 60,745 counted by the whole pass (57.8 min on 8 threads, 32 GB), stopped at the time bound with row 3 next | `make tile-route THREADS=6`, commit b20c83a, run 91; `make tile-route ROUTE_RESUME=1 THREADS=8` with `ROUTE_MINUTES` of 240 and 100 on the same tile flow (main at 9575854), run 93 (miss) |
 | Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); resumed again: 3,223 counted, 552 after row 10, stopped by DRT-1231 in row 11; resumed once more: 2,351 counted (42.5 min), then 432, 189, 91 and 32 after rows 11 to 14 (47 to 14 min a row, 40.2 GB peak), stopped at its time bound with its database kept; handed to the ECO at that count; the ECO's route of its 6,634 changed nets counted 27,746 after its incremental pass (55.7 min, 37 GB) and stopped at its time bound with row 3 next | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1` with `ROUTE_MINUTES` of 270 at commit f11d027, 265 at fd15b30 and 160 at 4640dc9; `make tile-route TILE_ROUTE_ITERATIONS=14 ROUTE_RESUME=1` and `make tile-eco THREADS=14 TILE_ROUTE_ITERATIONS=14 ROUTE_MINUTES=100` at af4a92a; resumed: 25,839 counted (61.1 min), 18,029 after row 3 (136.5 min), `ROUTE_MINUTES=240` at abd579a (miss) |
 | Tile route mending, the route handed to the ECO (trial) | no violation | 315 nets rerouted (16.5 mm of wire) around the router's last 32 violations with every other wire held: 3,888, 1,496, 1,229, 701 and 534 after passes 0 to 4, 126 after pass 14, 88 after pass 18 (3.5 to 23 min a pass, 22 to 24 GB); stopped in pass 19 by the out-of-memory killer beside the top's route, nothing written | `flow/tile/mend.py` with the arguments of `make tile-mend TILE_MEND=1 MEND_MARGIN=0.5`, four threads, commit 6297b6f (miss) |
 | Tile global route, full route after the hold repair (trial) | no overflow, timing met | 0 overflow; setup -164.8 ps (TNS -62.0 ns), hold -23.0 ps; M6 at 64% of its adjusted capacity against 91% after the stage's incremental route | the tile's global route stage with that one change, in a copy of the tree at commit 5cffe9e, one thread (trial, not in the flow) |
@@ -114,7 +139,7 @@ records are in `runs/`.
 | Top final timing, flow report from its SPEF | no violation | setup -504.4 ps at SS, hold -177.7 ps (pass 4: -646.0 and -186.4 ps) | `make top-final`, commit 5fcbc44 (miss) |
 | Flat timing of the die | no violation | setup -1,012.5 ps at SS, hold -186.4 ps at FF | `make flat`, top database of commit 2b5b555 on the tile of commit 58d2ad1 (miss) |
 | L2 ready at the pins, placement | WNS at least -42 ps | +151.6 and +150.1 ps | `make top-place`, commit 53ad57d |
-| Top static IR drop | 1.9% | 2.28% VDD (16.0 mV at a tile), 2.12% VSS at 439.6 mW, each tile counted at 33.2 mW; 11.9% and 6.15% on the grid of pass 4 | `signoff run --only power,ir` on the top database of commit 5fcbc44 (miss) |
+| Top static IR drop | 1.9% | 2.28% VDD (16.0 mV at a tile), 2.12% VSS at 439.6 mW, each tile counted at 33.2 mW (pass 3's tile power; the configuration now takes each tile's power from the tile's own signoff run, commit 9bf593d, and has not run since); 11.9% and 6.15% on the grid of pass 4 | `signoff run --only power,ir` on the top database of commit 5fcbc44 (miss) |
 | Top drop estimate, tiles fed along their pin straps | | tiles 8.4 mV as the solver feeds them (at each pin rectangle's centre), 0.2 mV with the straps in 2.72 um pieces; list macros 6.9 mV, top cells 6.5 mV (0.2 activity, 0.63 V) | `make top-drop-estimate SPLIT_PINS=2.72` on pass 5's clock-tree cells, commit bc5ed90 (estimate) |
 | SLVT share | at most 28% of cells | tile 0% of 76,731 cells (64,416 RVT, 12,315 LVT), utilization 59.4%; top 0% of 41,423; die 0% of 663,415 | `scripts/check_vt.tcl` on run 69's tile database (commit af4a92a) and `make top-vt` at commit 2b5b555 |
 | Scan shift | every chain shifts | tile 16 of 16 chains on run 69's final netlist; top 136 of 136 (8 top chains and 128 tile chains) on its scan and final netlists | `scripts/scan_shift_sim.py` with the arguments of `make tile-scan-sim`, commit af4a92a; for the top, the script run by hand with the arguments of `make top-scan-sim`, commit e747b82 |
@@ -204,8 +229,8 @@ records are in `runs/`.
   route was handed over unfinished (`ROUTE_ITERATIONS=3 make tile-eco
   ...`) and timed by signoff (see the table): hold at the scan inputs and
   the SE pins' slew are mended, but setup is -255.2 ps on the unfinished
-  wires and the `id_data` window stays. The snapshot remains in
-  `build/csl_tile/eco_snapshots` with row 4 next. The tile's open misses
+  wires and the `id_data` window stays. Its snapshot, with row 4 next,
+  was lost with the machine's build folder. The tile's open misses
   (the `id_data` window in the tree, the VSS drop at the `l1_out`
   drivers, the hold mending and full global route of the global route
   stage) are changes upstream of the route, so the next step is a rebuild
@@ -231,10 +256,9 @@ records are in `runs/`.
   um2). Pass 8 found the cause: the tree builder moves every gate back
   among its registers. Held in place on slots of their own, the copies
   stand at most 4 in a bin (runs 86 and 88); whether that clears the
-  router's spot is for pass 8's detailed route to show. Until it ends,
-  the top's passes take the views of run 69's tile, kept outside the
-  build; `make tile-final` and later stages would now take pass 8's
-  route.
+  router's spot is for pass 8's detailed route to show. The top's passes 5
+  to 8 took the views of run 69's tile, which were lost with the machine's
+  build folder; `make tile-final` and later stages take pass 8's route.
   Setup repair at global route crashed OpenROAD in its buffer-removal
   move, which the ECO leaves out.
 - The tile starts at 44% utilization, not the planned 54%, because at 54% it
