@@ -80,7 +80,11 @@ route, and run 95 its detailed route; run 96 is signoff's routing check
 (``--only``) on pass 8's final database, its DRC column the markers and
 shorts that it read, and run 97 signoff's timing group (``--only``) on
 the same database, with hold at the fast corner; run 98 is signoff's DRC
-(``--only``) on its GDS, the DRC column the judged markers.
+(``--only``) on its GDS, the DRC column the judged markers. Runs 99 and
+100 built the tile again from synthesis on a machine whose build folder
+began empty, with pass 8's flow unchanged: the global route stage (99)
+and the detailed route's first pass (100), each the same to the last
+digit as runs 89 and 91.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC      Cells       Record
@@ -183,6 +187,8 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 96   top         9575854*  signoff     --         --          --      --         19       41,050      top_backend
 97   top         9575854*  signoff     -421.7     -210.5      -111.7  --         --       41,050      top_backend
 98   top         9575854*  signoff     --         --          --      --         6        41,050      top_backend
+99   tile        305ad68   groute      -52.1      -33.1       -20.2   0          --       81,356      tile_backend
+100  tile        305ad68   droute 0    --         --          --      --         69395    81,356      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.
