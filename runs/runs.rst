@@ -84,7 +84,7 @@ the same database, with hold at the fast corner; run 98 is signoff's DRC
 100 built the tile again from synthesis on a machine whose build folder
 began empty, with pass 8's flow unchanged: the global route stage (99)
 and the detailed route's first pass (100), each the same to the last
-digit as runs 89 and 91.
+digit as runs 89 and 91, and the route's second pass (101).
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC      Cells       Record
@@ -189,6 +189,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 98   top         9575854*  signoff     --         --          --      --         6        41,050      top_backend
 99   tile        305ad68   groute      -52.1      -33.1       -20.2   0          --       81,356      tile_backend
 100  tile        305ad68   droute 0    --         --          --      --         69395    81,356      tile_backend
+101  tile        305ad68   droute 1    --         --          --      --         20297    81,356      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

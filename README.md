@@ -24,7 +24,7 @@ database now. The tile was rebuilt from synthesis with its flow of pass 8
 88 and 89 exactly (80,758 and 81,356 cells, no overflow, setup -52.1 ps and
 hold -20.2 ps at global route; run 99). The congestion map of that global route
 shows most of the tile at 70 to 100% of the adjusted capacity, with no
-single hot spot (the layers' averages are 46 to 64%). Its detailed route runs from that database, and its first pass left 69,395 violations, as in run 91 (run 100). The top
+single hot spot (the layers' averages are 46 to 64%). Its detailed route runs from that database: its first pass left 69,395 violations, as in run 91 (run 100), and its second 20,297 (pass 7: 23,435) in 106 minutes on 12 threads at up to 37.9 GB (run 101). The top
 must be laid out again once the tile has a final database, and that run
 takes in the changes since pass 8:
 
