@@ -23,23 +23,27 @@ utilization:
 The plan's 54% did not route. Scan flops, the clock tree and hold buffers
 add about a third to the placed area, so a tile that starts at 54% ends near
 72%, and its first detailed routing pass left 72,516 violations (run record
-*Tile back end*, pass 1). The tile now starts at 44%, which ends near 59%
-after the clock tree. This misses the plan's 54% and is listed as an open
-item in signoff/pending. Every legalisation keeps one free site on each side
-of a cell, because most of the router's violations were end-of-line
-keep-outs on M2 between the pins of abutting cells.
+*Tile back end*, pass 1). At 44% (59% after the clock tree) the detailed
+route needed more than a working session. The tile now starts at 36%, which
+ends near 48% after the clock tree. Its global route takes a third of the
+time, and the router's first two passes take two thirds of the time and
+leave a fifth fewer violations (run record *Tile back end*, Pass 9). This
+misses the plan's 54% and is listed as an open item in signoff/pending.
+Every legalisation keeps one free site on each side of a cell, because most
+of the router's violations are end-of-line keep-outs on M2 between the pins
+of abutting cells.
 
 ==========================  =========================================
-Quantity                    Value (tile flow on commit 56f52a0)
+Quantity                    Value (tile flow of pass 9, run 102)
 ==========================  =========================================
-Synthesized cells           63,958 (10,233.6 um2), no scan yet
-Tile outline                257.040 x 93.6 um
-Core                        254.880 x 91.26 um, 338 rows
-Starting utilization        44.0% (44.3% with taps)
-After the clock tree        78,509 cells, 59.2%
+Synthesized cells           63,953 (10,236.6 um2), no scan yet
+Tile outline                314.064 x 93.6 um
+Core                        311.904 x 91.26 um, 338 rows
+Starting utilization        36.0% (36.2% with taps)
+After the clock tree        81,392 cells, 48.2%
 ==========================  =========================================
 
-The tile is 2.7 times as wide as it is tall, against the near-square target.
+The tile is 3.4 times as wide as it is tall, against the near-square target.
 The cell count is 2.5 times the first estimate, because the wave storage of
 twelve buffers of eight quads (see *Greenfinch-CSL specification*, Sizing)
 holds 13,900 flip-flops. A near-square tile would need a tile row pitch of
@@ -119,8 +123,8 @@ East tiles 4 to 7, MY      tile width
 
 The channels are one routing track short of 10 um (9.936 um, 207 tracks of
 M4 and M5), because the macro placer moves a macro by up to one track to put
-its pins on the track grid. With the tile of 257.040 um the die is
-716.632 x 424.080 um (``make top-floorplan`` on commit 8f06add).
+its pins on the track grid. With the tile of 314.064 um the die is
+830.680 x 424.080 um (``make top-floorplan``, run 102).
 
 The orientations in the table are those of the lower banks. Each upper bank
 is flipped about its width (MX over R0, R180 over MY). The bank's lowest pin

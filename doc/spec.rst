@@ -401,13 +401,16 @@ RTL freeze
 The RTL is frozen. Its last change, made for signoff's gate simulation
 from all-ones registers, moved the check that a bank pair is never filled
 and read in one cycle into the top, where it waits for the end of reset.
-The first full pass through the back end gives this outline:
+The back end gives this outline. The tile starts at 36% utilization, down
+from 44% at the freeze (257.040 um wide, die 716.632 um), so that its
+detailed route ends in fewer passes (see *Greenfinch-CSL physical plan*,
+Tile):
 
 ==========  ======================  =======================================
 Level       Outline                 Source
 ==========  ======================  =======================================
-csl_tile    257.040 x 93.6 um       tile floorplan at 44% utilization
-csl_top     716.632 x 424.080 um    two tile columns, the bank spine and
+csl_tile    314.064 x 93.6 um       tile floorplan at 36% utilization
+csl_top     830.680 x 424.080 um    two tile columns, the bank spine and
                                     channels of 9.936 um
 ==========  ======================  =======================================
 

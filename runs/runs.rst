@@ -84,7 +84,11 @@ the same database, with hold at the fast corner; run 98 is signoff's DRC
 100 built the tile again from synthesis on a machine whose build folder
 began empty, with pass 8's flow unchanged: the global route stage (99)
 and the detailed route's first pass (100), each the same to the last
-digit as runs 89 and 91, and the route's second pass (101).
+digit as runs 89 and 91, and the route's second pass (101). Runs 102 to
+105 are the tile of pass 9, started at 36% utilization (the star: commit
+8c20317 with that change, which the flow now makes): its global route
+stage (102), the trial at 32% (103, not routed) and the detailed route's
+first and second passes (104 and 105).
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC      Cells       Record
@@ -190,6 +194,10 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 99   tile        305ad68   groute      -52.1      -33.1       -20.2   0          --       81,356      tile_backend
 100  tile        305ad68   droute 0    --         --          --      --         69395    81,356      tile_backend
 101  tile        305ad68   droute 1    --         --          --      --         20297    81,356      tile_backend
+102  tile        8c20317*  groute      -83.8      -65.1       -32.4   0          --       82,085      tile_backend
+103  tile        8c20317*  groute      -69.7      -54.0       -30.3   0          --       82,935      tile_backend
+104  tile        8c20317*  droute 0    --         --          --      --         60819    82,085      tile_backend
+105  tile        8c20317*  droute 1    --         --          --      --         16230    82,085      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

@@ -49,11 +49,11 @@ set core_height [expr {$rows * $row_height}]
 
 # Width from the starting utilisation, rounded up to whole 0.432 um steps,
 # a multiple of the site width and of the M3 and M5 pitches, so that a
-# mirrored copy keeps its pins on the top's tracks. The plan's 54% grew to
-# 72% after scan, the clock tree and hold repair, and detailed routing
-# left 72,516 violations after its first pass there; 44% is meant to end
-# near 58%.
-set utilisation 0.44
+# mirrored copy keeps its pins on the top's tracks. The plan's 54% grows by
+# about a third through scan, the clock tree and hold repair. At 44% (59%
+# after the tree) the detailed route did not end within a working session;
+# 36% ends near 48% and routes in about two thirds of the time.
+set utilisation 0.36
 set width_step 0.432
 set core_width [expr {$cell_area / $utilisation / $core_height}]
 set core_width [expr {ceil($core_width / $width_step) * $width_step}]

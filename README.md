@@ -10,21 +10,25 @@ in 32 bank macros beside the tiles, fills them from two 512-bit L2 ports,
 keeps the material lists in two list macros, schedules screen tiles onto
 tiles and holds the AXI4-Lite registers. The target is ASAP7 at 1.2 GHz.
 
-![Top level after placement with the routed tile's 257.040 um outline (make top-place, commit 74330d4): eight tiles (blue), the bank spine (orange, red edge = pins), list macros (green), the top's own cells (grey) and pins (red)](runs/top_placement.png)
+![Top level after placement with the 314.064 um tile of pass 9 (make pictures TILE_VIEWS_FROM=pdn, the flow of run 102): eight tiles (blue), the bank spine (orange, red edge = pins), list macros (green), the top's own cells (grey) and pins (red)](runs/top_placement.png)
 
 **Status: not signed off.** The RTL passes its testbench, mutant and
 coverage checks at both levels, and is frozen; `make formal` proves the
 four surviving mutants harmless. No clean routed database exists at
 either level.
 
-The build folder of the present machine began empty, so the databases of
-every earlier pass named below are gone, and neither level has a routed
-database now. The tile was rebuilt from synthesis with its flow of pass 8
-(commit 305ad68, 8 threads): its clock tree and global route repeat runs
-88 and 89 exactly (80,758 and 81,356 cells, no overflow, setup -52.1 ps and
-hold -20.2 ps at global route; run 99). The congestion map of that global route
-shows most of the tile at 70 to 100% of the adjusted capacity, with no
-single hot spot (the layers' averages are 46 to 64%). Its detailed route runs from that database: its first pass left 69,395 violations, as in run 91 (run 100), and its second 20,297 (pass 7: 23,435) in 106 minutes on 12 threads at up to 37.9 GB (run 101). The top
+The build folder of each of the last two machines began empty, so the
+databases of every earlier pass named below are gone, and neither level
+has a routed database now. At its former 44% the tile's detailed route
+needs more than a working session (runs 99 to 101), so the tile now starts
+at 36% utilization and is 314.064 um wide (pass 9, run 102). Its global
+route stage took 24.7 minutes on four threads against 85 on eight, with no
+overflow, and the router's first two passes left 60,819 and 16,230
+violations in 47.7 and 69.6 minutes on 13 threads (at 44%: 69,395 and
+20,297 in 73.9 and 106.1 minutes on 12; runs 104 and 105, run record
+*Tile back end*, Pass 9). The price is a die of 830.680 x 424.080 um and
+setup at global route of -83.8 ps against -52.1 ps. The route was still
+running at this commit. The top
 must be laid out again once the tile has a final database, and that run
 takes in the changes since pass 8:
 
@@ -40,7 +44,13 @@ takes in the changes since pass 8:
   has run only on the placed databases.
 - `make ci` now also places and scans the top, and holds both levels to
   their floorplan and scan chain targets (channels, macro orientation, pin
-  sides, 16 and 8 balanced chains). The tile is being rebuilt (pass 8, commit b20c83a) from its
+  sides, 16 and 8 balanced chains).
+- The tile is 314.064 um wide at 36% utilization (pass 9), so the die is
+  830.680 x 424.080 um. `signoff/csl_top.bumps.toml` still holds the bumps
+  of the 717.496 um die, and `make top-signoff` writes it again from the
+  new top's grid.
+
+Pass 8 (commit b20c83a) rebuilt the tile from its
 scan database with a new clock tree and global route stage, and its
 detailed route's first pass left 69,395 violations (pass 7: 82,656, run
 91). Resumed from that snapshot (`make tile-route ROUTE_RESUME=1`), three
@@ -116,8 +126,8 @@ records are in `runs/`.
 | Coverage | 90% lines and branches | tile 100% (338 lines, 133 branches), top 100% (603 lines, 257 branches) | `signoff run --only coverage`, benches of commit b7bc936 |
 | Tile cells | about 25,000; signoff allows 1.5 times the 50,000 of the limits | 63,958 synthesized (pass), 78,509 after the clock tree | `signoff run` (size), commit 56f52a0 |
 | Top cells | about 14,000; signoff allows 1.5 times the 28,000 of the limits | 20,420 synthesized | `make top-synth`, commit 74330d4 |
-| Tile shape | near-square, 54% start | 257.040 x 93.6 um, 44.0%; 257.472 x 93.6 um in pass 7 (its abstract) | `make tile-floorplan`, commit 56f52a0; views of pass 7 at af4a92a (miss) |
-| Top outline | | 716.632 x 424.080 um on the tile of pass 3; 717.496 x 424.080 um on the tile of pass 7 (257.472 um wide) | `make top-floorplan`, commits 74330d4 and d64af98 |
+| Tile shape | near-square, 54% start | 314.064 x 93.6 um, 36.0% (48.2% after the clock tree); 257.472 x 93.6 um at 44% before pass 9 | `make tile-floorplan` in run 102, the flow of commit 8c20317 with the tile at 36% (miss) |
+| Top outline | | 830.680 x 424.080 um on the tile of pass 9; 717.496 x 424.080 um on the tile of pass 7 (257.472 um wide) | `make top-floorplan` in run 102's copy of the tree; commit d64af98 |
 | Channels | at most 10 um | 9.936 um | `make top-floorplan`, commit 53ad57d |
 | Tile setup and hold, the ECO's unfinished route | no violation | setup -255.2 ps at SS (4,355 endpoints, an `owner` select through a buffer that the ECO's repair sized on the global route's estimate), -15.6 ps at TT; hold -30.2 ps at FF (490 endpoints, all `id_data` into the footprint register); the scan-input hold misses of run 69 are gone | `signoff run --only slack,electrical,power,ir` on the ECO's route after row 3 (18,029 router violations), commit abd579a (miss) |
 | Tile slew, the ECO's unfinished route | Liberty's limits | 226 pins over at SS (0.719 ns), on nets of the ECO's buffers; capacitance passes; run 69 had 1,131 over at the clock gates' SE pins | as above (miss) |
@@ -130,6 +140,8 @@ records are in `runs/`.
 | Tile global route, present grid, padding and resistance-aware routing | no overflow, timing met | 0 overflow; setup -194.9 ps (TNS -99.4 ns), hold -48.0 ps after design rule and hold repair; first route -43.7 ps (pass 6: -485.6 ps, TNS -679.9 ns) | `make tile-groute`, commit aa310dc (miss) |
 | Top clock tree, placed | tiles within 30 ps of the mean | +13.4 ps at SS, +2.7 ps at FF; mean insertion 781 ps | `make top-cts`, commit 8bb371f |
 | Tile registers against the top's mean, routed (review R7) | within 30 ps at SS and FF | tile means -46.4 to +87.0 ps at SS (5 of 8 tiles over) and -33.5 to +42.2 ps at FF (2 over) | `make top-port-skew`, top database of commit 2b5b555 (miss) |
+| Tile global route, pass 9 (36%) | no overflow, timing met | 0 overflow; setup -83.8 ps (TNS -65.1 ns), hold -32.4 ps, in 24.7 minutes on four threads (44%: 85 minutes on eight); M2 to M6 at 58.2, 52.3, 54.3, 36.3 and 55.7% | `make build/csl_tile/7_groute.odb THREADS=4`, run 102 (miss) |
+| Tile detailed route, pass 9 (36%) | no violation | 60,819 violations after the router's first pass (47.7 min on 13 threads, 35.4 GB), 16,230 after its second (69.6 min, 39.7 GB peak); still running at this commit | `make build/csl_tile/8_route.odb THREADS=13` in run 102's copy of the tree, runs 104 and 105 (miss) |
 | Tile detailed route, pass 8 | no violation | 69,395 violations after the router's first pass (88.5 min on 6 threads, 29.8 GB; pass 7: 82,656); stopped in its second pass, the snapshot after the first kept for a resume (lost with the machine's build folder). Resumed: three attempts stopped on DRT-1231 in the incremental pass (3, 3 and 1 pins), then 60,745 counted by the whole pass (57.8 min on 8 threads, 32 GB), stopped at the time bound with row 3 next | `make tile-route THREADS=6`, commit b20c83a, run 91; `make tile-route ROUTE_RESUME=1 THREADS=8` with `ROUTE_MINUTES` of 240 and 100 on the same tile flow (main at 9575854), run 93 (miss) |
 | Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); resumed again: 3,223 counted, 552 after row 10, stopped by DRT-1231 in row 11; resumed once more: 2,351 counted (42.5 min), then 432, 189, 91 and 32 after rows 11 to 14 (47 to 14 min a row, 40.2 GB peak), stopped at its time bound with its database kept; handed to the ECO at that count; the ECO's route of its 6,634 changed nets counted 27,746 after its incremental pass (55.7 min, 37 GB) and stopped at its time bound with row 3 next | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1` with `ROUTE_MINUTES` of 270 at commit f11d027, 265 at fd15b30 and 160 at 4640dc9; `make tile-route TILE_ROUTE_ITERATIONS=14 ROUTE_RESUME=1` and `make tile-eco THREADS=14 TILE_ROUTE_ITERATIONS=14 ROUTE_MINUTES=100` at af4a92a; resumed: 25,839 counted (61.1 min), 18,029 after row 3 (136.5 min), `ROUTE_MINUTES=240` at abd579a (miss) |
 | Tile route mending, the route handed to the ECO (trial) | no violation | 315 nets rerouted (16.5 mm of wire) around the router's last 32 violations with every other wire held: 3,888, 1,496, 1,229, 701 and 534 after passes 0 to 4, 126 after pass 14, 88 after pass 18 (3.5 to 23 min a pass, 22 to 24 GB); stopped in pass 19 by the out-of-memory killer beside the top's route, nothing written | `flow/tile/mend.py` with the arguments of `make tile-mend TILE_MEND=1 MEND_MARGIN=0.5`, four threads, commit 6297b6f (miss) |
@@ -261,9 +273,10 @@ records are in `runs/`.
   build folder; `make tile-final` and later stages take pass 8's route.
   Setup repair at global route crashed OpenROAD in its buffer-removal
   move, which the ECO leaves out.
-- The tile starts at 44% utilization, not the planned 54%, because at 54% it
-  grew to 72% and did not route. The miss is listed in `signoff/pending`,
-  and the CI floorplan check reports it as a listed miss. The tile is 2.7
+- The tile starts at 36% utilization, not the planned 54%, because at 54% it
+  grew to 72% and did not route, and at 44% its detailed route took more
+  than a working session. The miss is listed in `signoff/pending`,
+  and the CI floorplan check reports it as a listed miss. The tile is 3.4
   times as wide as tall, against the near-square target, because its height
   is fixed at 93.6 um by the bank group beside it.
 - Tile setup: of signoff's 5,554 failing endpoints on the routed tile of
@@ -347,9 +360,9 @@ records are in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 635ce36, and the outline
-of the first full pass is 257.040 x 93.6 um for the tile and 716.632 x
-424.080 um for the top (specification, section *RTL freeze*). An RTL
+The RTL is frozen at commit 635ce36. The outline is 314.064 x 93.6 um for
+the tile and 830.680 x 424.080 um for the top since pass 9, against 257.040 um and
+716.632 um at the freeze (specification, section *RTL freeze*). An RTL
 change now needs a reason from a signoff report, a review finding or a
 failing test, and `make ci` measures coverage at both levels. One change
 was made since: the tile's wave-buffer check waits for the tile's first
