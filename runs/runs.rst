@@ -85,10 +85,10 @@ the same database, with hold at the fast corner; run 98 is signoff's DRC
 began empty, with pass 8's flow unchanged: the global route stage (99)
 and the detailed route's first pass (100), each the same to the last
 digit as runs 89 and 91, and the route's second pass (101). Runs 102 to
-105 are the tile of pass 9, started at 36% utilization (the star: commit
+106 are the tile of pass 9, started at 36% utilization (the star: commit
 8c20317 with that change, which the flow now makes): its global route
 stage (102), the trial at 32% (103, not routed) and the detailed route's
-first and second passes (104 and 105).
+first three passes (104 to 106).
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC      Cells       Record
@@ -198,6 +198,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 103  tile        8c20317*  groute      -69.7      -54.0       -30.3   0          --       82,935      tile_backend
 104  tile        8c20317*  droute 0    --         --          --      --         60819    82,085      tile_backend
 105  tile        8c20317*  droute 1    --         --          --      --         16230    82,085      tile_backend
+106  tile        8c20317*  droute 2    --         --          --      --         14165    82,085      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.
