@@ -161,7 +161,7 @@ records are in `runs/`.
 | Tile DRC, LVS | clean | DRC passes (52 of 260 windows, stock classes of error not judged); LVS traces the router's 2 shorts | `signoff run`, run 69, tile of pass 7 handed to the ECO, commit af4a92a (LVS miss) |
 | Tile `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL as run: 19 checks pass; DRC and clocks failed only on their stale pending rows, since removed and confirmed by `--only drc,clocks`; routing, IR, LVS, slack and electrical are open in `signoff/pending` | `signoff run signoff/csl_tile.toml -j 14 --record`, run 69, commit af4a92a on the route handed to the ECO |
 | Top `signoff run` | SIGNOFF PASS | whole run not recorded. Pass 8, in runs of its own: routing open, 14 rule markers and 5 shorts in the inner channel of tile row 0's bank group 0 (x = 310.6 to 314.1 um, y = 21.3 to 32.9 um), no open, on run 69's tile views and GDS (`signoff run signoff/csl_top.toml --only routing` at commit 9575854, run 96); timing: corners, parasitics, sdc, constrained and exceptions pass, setup -421.7 ps at SS (2,737 endpoints), hold -111.7 ps at FF, 353 slew and 5 capacitance violations, port-register skew 141.0 ps, clock-pin slew 100.7 ps at TT, with no ECO (`--only timing`, run 97); DRC fails one rule, M4.S.2 with 6 markers, the three read inside the tiles' layout of run 69 (`--only drc`, 62 min, run 98). Pass 5, in runs of its own: DRC ran to its end (36 min, 7.9 GB; 18 rules fail, 12,193 of the markers in the grid's V6 arrays, since respaced), IR 2.28% and 2.12%, setup -504.4 ps at SS and hold -177.7 ps at FF, port-register skew 193.1 ps, 918 slew and 32 capacitance violations; parasitics, corners, exceptions, constraints and sdc pass. Pass 4 (function, coverage, mutants, gate simulation 20 of 20, equivalence, structure, crossings, placement, grid, power, macros pass; LVS stopped at 40 GB) | pass 5: top database of commit 5fcbc44; pass 4: commits e747b82 and 716b9f2 on the top database of commit 2b5b555; each miss in `signoff/pending` |
-| Landing checks | `make ci` passes | pass in 17.0 minutes on a clean clone with an empty home, beside a 12-thread detailed route on the machine: both levels placed and scanned with their floorplan and chain checks, the top on the views of the tile's power grid stage, and the early runs, all within the function checks' 17 minutes (mutants last); lock was not compared (no lock folder beside that clone) | `.ci/run`, commit 0dd2f3e |
+| Landing checks | `make ci` passes | pass in 13.9 minutes on a clean clone with an empty home, with the tile at 36%: both levels placed and scanned with their floorplan and chain checks, the top on the views of the tile's power grid stage, and the early runs, within the function checks' time (mutants last); lock passes (`signoff run --only lock` on both configurations in the checkout) | `.ci/run`, commit 7682bce |
 
 ## Open items
 
