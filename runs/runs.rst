@@ -88,7 +88,8 @@ digit as runs 89 and 91, and the route's second pass (101). Runs 102 to
 106 are the tile of pass 9, started at 36% utilization (the star: commit
 8c20317 with that change, which the flow now makes): its global route
 stage (102), the trial at 32% (103, not routed) and the detailed route's
-first three passes (104 to 106).
+first three passes (104 to 106); run 107 resumed that route at commit
+e1f1b5d and counted its violations in an incremental pass.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC      Cells       Record
@@ -199,6 +200,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 104  tile        8c20317*  droute 0    --         --          --      --         60819    82,085      tile_backend
 105  tile        8c20317*  droute 1    --         --          --      --         16230    82,085      tile_backend
 106  tile        8c20317*  droute 2    --         --          --      --         14165    82,085      tile_backend
+107  tile        e1f1b5d   resumed 0   --         --          --      --         16234    82,085      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

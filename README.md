@@ -28,8 +28,11 @@ violations in 47.7 and 69.6 minutes on 13 threads (at 44%: 69,395 and
 20,297 in 73.9 and 106.1 minutes on 12; runs 104 and 105, run record
 *Tile back end*, Pass 9). The third pass left 14,165 in 69.4 minutes (run
 106), and the route was stopped early in its fourth pass to free the
-machine's memory for the landing checks; the snapshot after the third pass
-is kept on this machine (`build/csl_tile/route_snapshots`). The price is a
+machine's memory for the landing checks. Resumed from the snapshot after
+the third pass, its incremental pass counted 16,234 in 43.9 minutes with
+no pin lacking an access point, and the stage stopped at its time bound
+with row 3 of the router's schedule next (run 107; the snapshot is kept on
+this machine in `build/csl_tile/route_snapshots`). The price is a
 die of 830.680 x 424.080 um and setup at global route of -83.8 ps against
 -52.1 ps. The top
 must be laid out again once the tile has a final database, and that run
@@ -144,7 +147,7 @@ records are in `runs/`.
 | Top clock tree, placed | tiles within 30 ps of the mean | +13.4 ps at SS, +2.7 ps at FF; mean insertion 781 ps | `make top-cts`, commit 8bb371f |
 | Tile registers against the top's mean, routed (review R7) | within 30 ps at SS and FF | tile means -46.4 to +87.0 ps at SS (5 of 8 tiles over) and -33.5 to +42.2 ps at FF (2 over) | `make top-port-skew`, top database of commit 2b5b555 (miss) |
 | Tile global route, pass 9 (36%) | no overflow, timing met | 0 overflow; setup -83.8 ps (TNS -65.1 ns), hold -32.4 ps, in 24.7 minutes on four threads (44%: 85 minutes on eight); M2 to M6 at 58.2, 52.3, 54.3, 36.3 and 55.7% | `make build/csl_tile/7_groute.odb THREADS=4`, run 102 (miss) |
-| Tile detailed route, pass 9 (36%) | no violation | 60,819 violations after the router's first pass (47.7 min on 13 threads, 35.4 GB), 16,230 after its second (69.6 min, 39.7 GB peak), 14,165 after its third (69.4 min); stopped early in the fourth, snapshot after the third kept | `make build/csl_tile/8_route.odb THREADS=13` in run 102's copy of the tree, runs 104 to 106 (miss) |
+| Tile detailed route, pass 9 (36%) | no violation | 60,819 violations after the router's first pass (47.7 min on 13 threads, 35.4 GB), 16,230 after its second (69.6 min, 39.7 GB peak), 14,165 after its third (69.4 min); stopped early in the fourth; resumed, 16,234 counted by the incremental pass (43.9 min on 14 threads), stopped at its time bound with row 3 next | `make build/csl_tile/8_route.odb THREADS=13` in run 102's copy of the tree, runs 104 to 106; `make build/csl_tile/8_route.odb THREADS=14` with `ROUTE_RESUME=1 ROUTE_MINUTES=70` at e1f1b5d, run 107 (miss) |
 | Tile detailed route, pass 8 | no violation | 69,395 violations after the router's first pass (88.5 min on 6 threads, 29.8 GB; pass 7: 82,656); stopped in its second pass, the snapshot after the first kept for a resume (lost with the machine's build folder). Resumed: three attempts stopped on DRT-1231 in the incremental pass (3, 3 and 1 pins), then 60,745 counted by the whole pass (57.8 min on 8 threads, 32 GB), stopped at the time bound with row 3 next | `make tile-route THREADS=6`, commit b20c83a, run 91; `make tile-route ROUTE_RESUME=1 THREADS=8` with `ROUTE_MINUTES` of 240 and 100 on the same tile flow (main at 9575854), run 93 (miss) |
 | Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); resumed again: 3,223 counted, 552 after row 10, stopped by DRT-1231 in row 11; resumed once more: 2,351 counted (42.5 min), then 432, 189, 91 and 32 after rows 11 to 14 (47 to 14 min a row, 40.2 GB peak), stopped at its time bound with its database kept; handed to the ECO at that count; the ECO's route of its 6,634 changed nets counted 27,746 after its incremental pass (55.7 min, 37 GB) and stopped at its time bound with row 3 next | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1` with `ROUTE_MINUTES` of 270 at commit f11d027, 265 at fd15b30 and 160 at 4640dc9; `make tile-route TILE_ROUTE_ITERATIONS=14 ROUTE_RESUME=1` and `make tile-eco THREADS=14 TILE_ROUTE_ITERATIONS=14 ROUTE_MINUTES=100` at af4a92a; resumed: 25,839 counted (61.1 min), 18,029 after row 3 (136.5 min), `ROUTE_MINUTES=240` at abd579a (miss) |
 | Tile route mending, the route handed to the ECO (trial) | no violation | 315 nets rerouted (16.5 mm of wire) around the router's last 32 violations with every other wire held: 3,888, 1,496, 1,229, 701 and 534 after passes 0 to 4, 126 after pass 14, 88 after pass 18 (3.5 to 23 min a pass, 22 to 24 GB); stopped in pass 19 by the out-of-memory killer beside the top's route, nothing written | `flow/tile/mend.py` with the arguments of `make tile-mend TILE_MEND=1 MEND_MARGIN=0.5`, four threads, commit 6297b6f (miss) |
