@@ -175,8 +175,8 @@ records are in `runs/`.
   times the 50,000 cells of the limits.
 - The tile's detailed route does not end in a working session. At 36%
   (pass 9) its first three passes take about three hours and leave 14,165
-  violations, most of them on M2 at the cells' pins (5,649 end-of-line
-  keep-outs); pass 7's route took seven more rows of the router's schedule
+  violations, most of them on M2 (5,649 end-of-line keep-outs, which
+  lie between the router's own wire ends); pass 7's route took seven more rows of the router's schedule
   to go from 25,832 to 339. On pass 7
   the router's first pass took 56.8 minutes on 14 threads (34.6 GB) and left
   82,656 violations, 44,880 of them on M4 to M6, where the resistance-aware
