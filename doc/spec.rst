@@ -398,10 +398,8 @@ plan*. Their main sizes are derived there from the first synthesis.
 RTL freeze
 ----------
 
-The RTL is frozen. Its last change, made for signoff's gate simulation
-from all-ones registers, moved the check that a bank pair is never filled
-and read in one cycle into the top, where it waits for the end of reset.
-The back end gives this outline. The tile starts at 36% utilization, down
+The RTL is frozen. The changes made since are listed at the end of this
+section. The back end gives this outline. The tile starts at 36% utilization, down
 from 44% at the freeze (257.040 um wide, die 716.632 um), so that its
 detailed route ends in fewer passes (see *Greenfinch-CSL physical plan*,
 Tile):
@@ -426,4 +424,9 @@ Module      Change                                      Reason
 recompact   the wave-buffer check waits until the tile  signoff's gate simulation of the top
             has been through a reset                    from all-ones registers failed 20 of
                                                         20 runs at the first clock edge
+regs        the response valids and responses reset at  a testbench case with both responses
+            the first aclk edge that samples aresetn    waiting through aresetn failed
+            low                                         against the AXI4 reset rule (slave
+                                                        drives RVALID and BVALID low during
+                                                        reset)
 ==========  ==========================================  ====================================

@@ -39,9 +39,8 @@ must be laid out again once the tile has a final database, and that run
 takes in the changes since pass 8:
 
 - The register block drops `axi_bvalid` and `axi_rvalid` at the first
-  `aclk` edge that samples `aresetn` low, as its ready outputs already
-  did (commit 72a10a6). Before, both stayed 1 for one more cycle, so a
-  master could take a response during reset.
+  `aclk` edge that samples `aresetn` low, as the interface specification
+  says (commit 72a10a6).
 - Each tile at the top draws the power of the tile's own signoff run
   (commit 9bf593d). The top's configuration had fixed it at 33.2 mW, pass
   3's figure, against 34.27 mW in run 69.
@@ -127,7 +126,7 @@ records are in `runs/`.
 | Fill rate, eight materials | 32.0 pixels a clock | 32.000 | bench `+test=workload`, commit 53ad57d |
 | Fill rate, uneven screen tile | 32.0 pixels a clock | 32.000 | bench `+test=uneven`, commit 53ad57d |
 | Power virus, L2 beat every cycle | 20,000 cycles | every cycle | bench `+test=virus`, commit 8086d7c |
-| Testbench | every run passes | 10 of 10 runs at both levels; the top's runs check that no AXI4-Lite ready or valid output is 1 in a cycle opened by an edge that sampled `aresetn` low (they failed 2 of 10 runs on the register block before commit 72a10a6) | `signoff run --only lock,design,bench`, commit d4e82d4; top: `--only design,bench,mutants,coverage` at commit 72a10a6 |
+| Testbench | every run passes | 10 of 10 runs at both levels; the top's runs check that no AXI4-Lite ready or valid output is 1 in a cycle opened by an edge that sampled `aresetn` low, and the register block drops `axi_bvalid` and `axi_rvalid` at the first `aclk` edge that samples `aresetn` low, as the interface specification says | `signoff run --only lock,design,bench`, commit d4e82d4; top: `--only design,bench,mutants,coverage` at commit 72a10a6 |
 | Mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20 (again at commit 72a10a6, the same survivors); tile 29 of 30 and 19 of 20 with the tile bench (28 of 30 with the top's bench alone, which binds at a release) | `signoff run --only mutants`, benches of commit b7bc936 |
 | Coverage | 90% lines and branches | tile 100% (338 lines, 133 branches), top 100% (603 lines, 257 branches) | `signoff run --only coverage`, benches of commit b7bc936 |
 | Tile cells | about 25,000; signoff allows 1.5 times the 50,000 of the limits | 63,958 synthesized (pass), 78,509 after the clock tree | `signoff run` (size), commit 56f52a0 |
@@ -374,11 +373,14 @@ The RTL is frozen at commit 635ce36. The outline is 314.064 x 93.6 um for
 the tile and 830.680 x 424.080 um for the top since pass 9, against 257.040 um and
 716.632 um at the freeze (specification, section *RTL freeze*). An RTL
 change now needs a reason from a signoff report, a review finding or a
-failing test, and `make ci` measures coverage at both levels. One change
-was made since: the tile's wave-buffer check waits for the tile's first
+failing test, and `make ci` measures coverage at both levels. Two changes
+were made since: the tile's wave-buffer check waits for the tile's first
 reset, because signoff's gate simulation of the top from all-ones registers
 failed 20 of 20 runs at the first clock edge (commit e747b82; 20 of 20 pass
-with it).
+with it); and the register block's response valids and responses reset at
+the first `aclk` edge that samples `aresetn` low, because a testbench case
+with both responses waiting through `aresetn` failed against the AXI4 reset
+rule (commit 72a10a6).
 - Surviving mutants: a tile bench on the tile's own ports now checks every
   issue against a cycle reference of the issue rule and catches the mutant
   that made an issue one cycle late. The list macro's enable stuck at 1 is
