@@ -62,7 +62,7 @@ R7   medium   Tile budgets did not add up with the top's,  The top's tree clocks
 R8   medium   ``cells = 50000`` (tile) and ``28000`` (top) No change: the cell counts are estimates     First synthesis: cells per unit and level
               read as a relaxation.                        that choose ``MATERIALS``, not bars. The     in ``runs/``. Floorplan check in CI.
                                                            floorplan check holds 54% and reports the
-                                                           tile's 36% as a listed miss, because 54%
+                                                           tile's 39% as a listed miss, because 54%
                                                            did not route (run record *Tile back end*).
 R9   high     Three buffers per material do not keep pace  ``MATERIALS`` is 3 and the tile has a pool   Bench ``+test=uneven``: FIGURE
               for uneven materials inside the 16-wave      of twelve wave buffers shared by the         ``uneven_pixels_per_cycle`` at least 32.0.

@@ -24,23 +24,30 @@ The plan's 54% did not route. Scan flops, the clock tree and hold buffers
 add about a third to the placed area, so a tile that starts at 54% ends near
 72%, and its first detailed routing pass left 72,516 violations (run record
 *Tile back end*, pass 1). At 44% (59% after the clock tree) the detailed
-route needed more than a working session. The tile now starts at 36%, which
-ends near 48% after the clock tree. Its global route takes a third of the
-time, and the router's first two passes take two thirds of the time and
-leave a fifth fewer violations (run record *Tile back end*, Pass 9). This
-misses the plan's 54% and is listed as an open item in signoff/pending.
-Every legalisation keeps one free site on each side of a cell, because most
-of the router's violations are end-of-line keep-outs on M2 between the pins
-of abutting cells.
+route needed more than a working session, and at 36% still did (run record
+*Tile back end*, Pass 9). This misses the plan's 54% and is listed as an
+open item in signoff/pending.
+
+Every legalisation keeps one free site on each side of a cell, so that the
+pins of abutting cells stand apart. Most of what the router then left on
+M2 lay inside single cells: the AND-OR cells of five inputs (AO221x1,
+AO32x1) put five input pins side by side 54 nm apart, each reaching two or
+three M2 tracks, and the router set neighbouring pins' M1-M2 vias on one
+track, where their M2 pads stand 26 nm apart against the 31 nm end-to-end
+spacing. Synthesis and repair therefore leave out the AND-OR and OR-AND
+cells of five or more inputs. The cell area grows by 8.5%, and the tile
+keeps the outline of the 36% start (722 width steps) at 39.05%. Its first
+two router passes leave 44,875 and 9,106 violations, against 60,819 and
+16,230 with those cells (run record *Tile back end*, Pass 10).
 
 ==========================  =========================================
-Quantity                    Value (tile flow of pass 9, run 102)
+Quantity                    Value (tile flow of pass 10, run 108)
 ==========================  =========================================
-Synthesized cells           63,953 (10,236.6 um2), no scan yet
+Synthesized cells           78,711 (11,108.1 um2), no scan yet
 Tile outline                314.064 x 93.6 um
 Core                        311.904 x 91.26 um, 338 rows
-Starting utilization        36.0% (36.2% with taps)
-After the clock tree        81,392 cells, 48.2%
+Starting utilization        39.0% (39.3% with taps)
+After the clock tree        97,108 cells, 51.5%
 ==========================  =========================================
 
 The tile is 3.4 times as wide as it is tall, against the near-square target.

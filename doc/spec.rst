@@ -399,15 +399,16 @@ RTL freeze
 ----------
 
 The RTL is frozen. The changes made since are listed at the end of this
-section. The back end gives this outline. The tile starts at 36% utilization, down
-from 44% at the freeze (257.040 um wide, die 716.632 um), so that its
-detailed route ends in fewer passes (see *Greenfinch-CSL physical plan*,
-Tile):
+section. The back end gives this outline. The tile is wider than at the
+freeze (257.040 um wide at 44%, die 716.632 um), so that its detailed
+route ends in fewer passes, and synthesis leaves out the cells of five or
+more inputs whose pins crowd M2; it starts at 39.05% utilization (see
+*Greenfinch-CSL physical plan*, Tile):
 
 ==========  ======================  =======================================
 Level       Outline                 Source
 ==========  ======================  =======================================
-csl_tile    314.064 x 93.6 um       tile floorplan at 36% utilization
+csl_tile    314.064 x 93.6 um       tile floorplan at 39.05% utilization
 csl_top     830.680 x 424.080 um    two tile columns, the bank spine and
                                     channels of 9.936 um
 ==========  ======================  =======================================

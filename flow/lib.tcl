@@ -47,9 +47,19 @@ proc lef_files {} {
 
 # Cells kept out of mapping and repair. Fractional drives crowd the pins,
 # scan and gating cells are placed on purpose only, and DFFHQx4 and the
-# latches have no scan twin.
+# latches have no scan twin. The AND-OR and OR-AND cells of five or more
+# inputs (AO221 and the like) have four to seven input pins side by side,
+# 54 nm apart, each reaching only two or three M2 tracks. The router puts
+# neighbouring pins' M1-M2 vias on one track, where their M2 pads stand
+# 26 nm apart against the 31 nm end-to-end spacing, and did not clear them:
+# inside AO221x1 and AO32x1 lay 1,391 of the 1,837 such gaps after the
+# third pass of the tile's detailed route (run record Tile back end,
+# Pass 10).
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx*
+  AO221x*_ASAP7* AO222x*_ASAP7* AO32x*_ASAP7* AO322x*_ASAP7* AO33x*_ASAP7*
+  AO331x*_ASAP7* AO332x*_ASAP7* AO333x*_ASAP7* OA222x*_ASAP7* OA33x*_ASAP7*
+  OA331x*_ASAP7* OA332x*_ASAP7* OA333x*_ASAP7*
 }
 
 # Named cells of the first flavour

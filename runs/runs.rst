@@ -89,7 +89,11 @@ digit as runs 89 and 91, and the route's second pass (101). Runs 102 to
 8c20317 with that change, which the flow now makes): its global route
 stage (102), the trial at 32% (103, not routed) and the detailed route's
 first three passes (104 to 106); run 107 resumed that route at commit
-e1f1b5d and counted its violations in an incremental pass.
+e1f1b5d and counted its violations in an incremental pass. Runs 108 to
+110 are the tile of pass 10, built from synthesis in a copy of the tree at
+660a8a4 with the crowded-pin cells left out and the start at 39.05% (the
+star: the change that the flow now makes): the stages to global route
+(108) and the detailed route's first two passes (109 and 110).
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC      Cells       Record
@@ -201,6 +205,9 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 105  tile        8c20317*  droute 1    --         --          --      --         16230    82,085      tile_backend
 106  tile        8c20317*  droute 2    --         --          --      --         14165    82,085      tile_backend
 107  tile        e1f1b5d   resumed 0   --         --          --      --         16234    82,085      tile_backend
+108  tile        660a8a4*  groute      -81.8      -50.0       -28.8   0          --       97,763      tile_backend
+109  tile        660a8a4*  droute 0    --         --          --      --         44875    97,763      tile_backend
+110  tile        660a8a4*  droute 1    --         --          --      --         9106     97,763      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

@@ -51,9 +51,11 @@ set core_height [expr {$rows * $row_height}]
 # a multiple of the site width and of the M3 and M5 pitches, so that a
 # mirrored copy keeps its pins on the top's tracks. The plan's 54% grows by
 # about a third through scan, the clock tree and hold repair. At 44% (59%
-# after the tree) the detailed route did not end within a working session;
-# 36% ends near 48% and routes in about two thirds of the time.
-set utilisation 0.36
+# after the tree) the detailed route did not end within a working session.
+# The outline of 722 width steps (314.064 um) came from a 36% start; with
+# the crowded-pin cells kept out of mapping (flow/lib.tcl) the cell area
+# grew by 8.5%, and 39.05% keeps that outline, and with it the die.
+set utilisation 0.3905
 set width_step 0.432
 set core_width [expr {$cell_area / $utilisation / $core_height}]
 set core_width [expr {ceil($core_width / $width_step) * $width_step}]

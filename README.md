@@ -17,26 +17,24 @@ coverage checks at both levels, and is frozen; `make formal` proves the
 four surviving mutants harmless. No clean routed database exists at
 either level.
 
-The build folder of each of the last two machines began empty, so the
+The build folder of each of the last machines began empty, so the
 databases of every earlier pass named below are gone, and neither level
-has a routed database now. At its former 44% the tile's detailed route
-needs more than a working session (runs 99 to 101), so the tile now starts
-at 36% utilization and is 314.064 um wide (pass 9, run 102). Its global
-route stage took 24.7 minutes on four threads against 85 on eight, with no
-overflow, and the router's first two passes left 60,819 and 16,230
-violations in 47.7 and 69.6 minutes on 13 threads (at 44%: 69,395 and
-20,297 in 73.9 and 106.1 minutes on 12; runs 104 and 105, run record
-*Tile back end*, Pass 9). The third pass left 14,165 in 69.4 minutes (run
-106), and the route was stopped early in its fourth pass to free the
-machine's memory for the landing checks. Resumed from the snapshot after
-the third pass, its incremental pass counted 16,234 in 43.9 minutes with
-no pin lacking an access point, and the stage stopped at its time bound
-with row 3 of the router's schedule next (run 107; the snapshot is kept on
-this machine in `build/csl_tile/route_snapshots`). The price is a
-die of 830.680 x 424.080 um and setup at global route of -83.8 ps against
--52.1 ps. The top
-must be laid out again once the tile has a final database, and that run
-takes in the changes since pass 8:
+has a routed database now. The tile's detailed route took more than a
+working session at 44% and again at 36% (pass 9, runs 102 to 107: 60,819,
+16,230 and 14,165 violations after the router's first three passes). Most
+of what pass 9 left on M2 lay inside single cells: AO221x1 and AO32x1 put
+five input pins 54 nm apart, and the router set neighbouring pins' M1-M2
+vias on one M2 track with their pads 26 nm apart, under the 31 nm
+end-to-end spacing (1,391 of the tile's 1,837 such gaps). Synthesis and
+repair now leave out the AND-OR and OR-AND cells of five or more inputs
+(pass 10). The cell area grows by 8.5% and the tile keeps its 314.064 um
+outline at 39.05%. Its global route has no overflow and setup -81.8 ps
+(pass 9: -83.8 ps), and the router's first two passes leave 44,875 and
+9,106 violations in 50.1 and 60.4 minutes on 14 threads, against 60,819
+and 16,230 (runs 108 to 110, run record *Tile back end*, Pass 10). The
+route's snapshots are kept on this machine only. The top must be laid out
+again once the tile has a final database, and that run takes in the
+changes since pass 8:
 
 - The register block drops `axi_bvalid` and `axi_rvalid` at the first
   `aclk` edge that samples `aresetn` low, as the interface specification
@@ -50,8 +48,9 @@ takes in the changes since pass 8:
 - `make ci` now also places and scans the top, and holds both levels to
   their floorplan and scan chain targets (channels, macro orientation, pin
   sides, 16 and 8 balanced chains).
-- The tile is 314.064 um wide at 36% utilization (pass 9), so the die is
-  830.680 x 424.080 um. `signoff/csl_top.bumps.toml` still holds the bumps
+- The tile is 314.064 um wide (pass 9), so the die is 830.680 x 424.080
+  um. Synthesis leaves out the AND-OR and OR-AND cells of five or more
+  inputs, at the top too (pass 10). `signoff/csl_top.bumps.toml` still holds the bumps
   of the 717.496 um die, and `make top-signoff` writes it again from the
   new top's grid.
 
@@ -131,7 +130,7 @@ records are in `runs/`.
 | Coverage | 90% lines and branches | tile 100% (338 lines, 133 branches), top 100% (603 lines, 257 branches) | `signoff run --only coverage`, benches of commit b7bc936 |
 | Tile cells | about 25,000; signoff allows 1.5 times the 50,000 of the limits | 63,958 synthesized (pass), 78,509 after the clock tree | `signoff run` (size), commit 56f52a0 |
 | Top cells | about 14,000; signoff allows 1.5 times the 28,000 of the limits | 20,420 synthesized | `make top-synth`, commit 74330d4 |
-| Tile shape | near-square, 54% start | 314.064 x 93.6 um, 36.0% (48.2% after the clock tree); 257.472 x 93.6 um at 44% before pass 9 | `make tile-floorplan` in run 102, the flow of commit 8c20317 with the tile at 36% (miss) |
+| Tile shape | near-square, 54% start | 314.064 x 93.6 um, 39.0% (51.5% after the clock tree); 36.0% in pass 9, 257.472 x 93.6 um at 44% before it | `make build/csl_tile/7_groute.odb THREADS=8` in run 108, commit 660a8a4 with the flow change of pass 10 (miss) |
 | Top outline | | 830.680 x 424.080 um on the tile of pass 9; 717.496 x 424.080 um on the tile of pass 7 (257.472 um wide) | `make top-floorplan` in run 102's copy of the tree; commit d64af98 |
 | Channels | at most 10 um | 9.936 um | `make top-floorplan`, commit 53ad57d |
 | Tile setup and hold, the ECO's unfinished route | no violation | setup -255.2 ps at SS (4,355 endpoints, an `owner` select through a buffer that the ECO's repair sized on the global route's estimate), -15.6 ps at TT; hold -30.2 ps at FF (490 endpoints, all `id_data` into the footprint register); the scan-input hold misses of run 69 are gone | `signoff run --only slack,electrical,power,ir` on the ECO's route after row 3 (18,029 router violations), commit abd579a (miss) |
@@ -147,6 +146,8 @@ records are in `runs/`.
 | Tile registers against the top's mean, routed (review R7) | within 30 ps at SS and FF | tile means -46.4 to +87.0 ps at SS (5 of 8 tiles over) and -33.5 to +42.2 ps at FF (2 over) | `make top-port-skew`, top database of commit 2b5b555 (miss) |
 | Tile global route, pass 9 (36%) | no overflow, timing met | 0 overflow; setup -83.8 ps (TNS -65.1 ns), hold -32.4 ps, in 24.7 minutes on four threads (44%: 85 minutes on eight); M2 to M6 at 58.2, 52.3, 54.3, 36.3 and 55.7% | `make build/csl_tile/7_groute.odb THREADS=4`, run 102 (miss) |
 | Tile detailed route, pass 9 (36%) | no violation | 60,819 violations after the router's first pass (47.7 min on 13 threads, 35.4 GB), 16,230 after its second (69.6 min, 39.7 GB peak), 14,165 after its third (69.4 min); stopped early in the fourth; resumed, 16,234 counted by the incremental pass (43.9 min on 14 threads), stopped at its time bound with row 3 next | `make build/csl_tile/8_route.odb THREADS=13` in run 102's copy of the tree, runs 104 to 106; `make build/csl_tile/8_route.odb THREADS=14` with `ROUTE_RESUME=1 ROUTE_MINUTES=70` at e1f1b5d, run 107 (miss) |
+| Tile global route, pass 10 (39%) | no overflow, timing met | 0 overflow; setup -81.8 ps (TNS -50.0 ns), hold -28.8 ps, in 35.0 minutes on eight threads; M2 to M6 at 59.7, 53.9, 55.4, 38.3 and 64.7% | `make build/csl_tile/7_groute.odb THREADS=8`, run 108 (miss) |
+| Tile detailed route, pass 10 (39%) | no violation | 44,875 violations after the router's first pass (50.1 min on 14 threads), 9,106 after its second (60.4 min, 41.3 GB peak); M2 end-of-line keep-outs 513 against 6,285 in pass 9 | `make build/csl_tile/8_route.odb THREADS=14` in run 108's copy of the tree, runs 109 and 110 (miss) |
 | Tile detailed route, pass 8 | no violation | 69,395 violations after the router's first pass (88.5 min on 6 threads, 29.8 GB; pass 7: 82,656); stopped in its second pass, the snapshot after the first kept for a resume (lost with the machine's build folder). Resumed: three attempts stopped on DRT-1231 in the incremental pass (3, 3 and 1 pins), then 60,745 counted by the whole pass (57.8 min on 8 threads, 32 GB), stopped at the time bound with row 3 next | `make tile-route THREADS=6`, commit b20c83a, run 91; `make tile-route ROUTE_RESUME=1 THREADS=8` with `ROUTE_MINUTES` of 240 and 100 on the same tile flow (main at 9575854), run 93 (miss) |
 | Tile detailed route, pass 7 | no violation | 82,656 violations after the router's first pass (56.8 min on 14 threads, 34.6 GB), 23,435 after its second (91.4 min); resumed by steps: 25,832 counted by an incremental pass (44.8 min), then 3,678, 1,897, 1,235, 878, 594, 398 and 339 after rows 3 to 9 of the router's schedule (73 to 19 min a row, 42.1 GB peak); resumed again: 3,223 counted, 552 after row 10, stopped by DRT-1231 in row 11; resumed once more: 2,351 counted (42.5 min), then 432, 189, 91 and 32 after rows 11 to 14 (47 to 14 min a row, 40.2 GB peak), stopped at its time bound with its database kept; handed to the ECO at that count; the ECO's route of its 6,634 changed nets counted 27,746 after its incremental pass (55.7 min, 37 GB) and stopped at its time bound with row 3 next | `make tile-route THREADS=14` at commit 9fbc640, then `make tile-route THREADS=14 ROUTE_RESUME=1` with `ROUTE_MINUTES` of 270 at commit f11d027, 265 at fd15b30 and 160 at 4640dc9; `make tile-route TILE_ROUTE_ITERATIONS=14 ROUTE_RESUME=1` and `make tile-eco THREADS=14 TILE_ROUTE_ITERATIONS=14 ROUTE_MINUTES=100` at af4a92a; resumed: 25,839 counted (61.1 min), 18,029 after row 3 (136.5 min), `ROUTE_MINUTES=240` at abd579a (miss) |
 | Tile route mending, the route handed to the ECO (trial) | no violation | 315 nets rerouted (16.5 mm of wire) around the router's last 32 violations with every other wire held: 3,888, 1,496, 1,229, 701 and 534 after passes 0 to 4, 126 after pass 14, 88 after pass 18 (3.5 to 23 min a pass, 22 to 24 GB); stopped in pass 19 by the out-of-memory killer beside the top's route, nothing written | `flow/tile/mend.py` with the arguments of `make tile-mend TILE_MEND=1 MEND_MARGIN=0.5`, four threads, commit 6297b6f (miss) |
@@ -167,15 +168,17 @@ records are in `runs/`.
 
 ## Open items
 
-- The tile is 63,958 cells against an estimate of 25,000. Three materials a
+- The tile is 78,711 cells after synthesis (63,953 before pass 10 left
+  out the crowded-pin cells) against an estimate of 25,000. Three materials a
   pass and a pool of twelve wave buffers are what keep the fill rate (run
   record *Sizing of the wave storage and MATERIALS*); the storage alone is
   13,900 flip-flops. Signoff's size check passes, since it allows 1.5
   times the 50,000 cells of the limits.
 - The tile's detailed route does not end in a working session. At 36%
   (pass 9) its first three passes take about three hours and leave 14,165
-  violations, most of them on M2 (5,649 end-of-line keep-outs, which
-  lie between the router's own wire ends); pass 7's route took seven more rows of the router's schedule
+  violations, most of them on M2 (5,649 end-of-line keep-outs, between the
+  M1-M2 via pads of neighbouring input pins inside AO221x1 and AO32x1
+  cells, which pass 10 leaves out of synthesis); pass 7's route took seven more rows of the router's schedule
   to go from 25,832 to 339. On pass 7
   the router's first pass took 56.8 minutes on 14 threads (34.6 GB) and left
   82,656 violations, 44,880 of them on M4 to M6, where the resistance-aware
@@ -282,8 +285,8 @@ records are in `runs/`.
   build folder; `make tile-final` and later stages take pass 8's route.
   Setup repair at global route crashed OpenROAD in its buffer-removal
   move, which the ECO leaves out.
-- The tile starts at 36% utilization, not the planned 54%, because at 54% it
-  grew to 72% and did not route, and at 44% its detailed route took more
+- The tile starts at 39.05% utilization, not the planned 54%, because at 54% it
+  grew to 72% and did not route, and at 44% and 36% its detailed route took more
   than a working session. The miss is listed in `signoff/pending`,
   and the CI floorplan check reports it as a listed miss. The tile is 3.4
   times as wide as tall, against the near-square target, because its height
