@@ -92,7 +92,7 @@ first three passes (104 to 106); run 107 resumed that route at commit
 e1f1b5d and counted its violations in an incremental pass. Runs 108 to
 110 are the tile of pass 10, built from synthesis in a copy of the tree at
 660a8a4 with the crowded-pin cells left out and the start at 39.05% (the
-star: the change that the flow now makes): the stages to global route
+star: the change that the flow now makes, less its comments): the stages to global route
 (108) and the detailed route's first two passes (109 and 110).
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
