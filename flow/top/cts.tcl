@@ -155,6 +155,24 @@ clock_tree_synthesis -clk_nets [concat $group_nets [[[$block findBTerm aclk] get
 # of the group roots. The branches below replace that net, and the
 # repeaters left on it loaded the trunk with 146 fF (674 ps at its end).
 set group_insts [lmap root [concat $group_roots $far_roots] {$root getInst}]
+
+# The tree builder's wire repair may clone a group's root buffer (named
+# clone_N_ROOT) to split a long wire below it, and hang the clone behind
+# repeaters on the clk net. On the 830 um die a far group reaches from the
+# spine's edge to the dispatch pins at the die's edge. A clone is a root of
+# the same group: it joins the register branch and its group's delays.
+set root_names {}
+foreach root [concat $group_roots $far_roots] {
+  dict set root_names [[$root getInst] getName] 1
+}
+set clone_roots {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> base] && [dict exists $root_names $base]} {
+    dict lappend clone_roots $base [$inst findITerm A]
+    lappend group_insts $inst
+  }
+}
+puts "cts: [llength [concat {*}[dict values $clone_roots]]] cloned group roots"
 proc strip_repeaters {net} {
   global block group_insts
   set removed 0
@@ -233,7 +251,7 @@ proc build_branch {net sinks prefix from_x from_y} {
 # a branch to the tiles' clock pins
 set clk_pin [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]]
 set trunk [buffer_input clk BUFx24$clock_suffix]
-set group_sinks [lmap root [concat $group_roots $far_roots] {concat [centre [[$root getInst] getBBox]] [list $root]}]
+set group_sinks [lmap root [concat $group_roots $far_roots {*}[dict values $clone_roots]] {concat [centre [[$root getInst] getBBox]] [list $root]}]
 set register_root [build_branch $trunk $group_sinks clk_register_branch_ {*}$clk_pin]
 
 # The tiles' branch is a chain up the centre of the spine with a buffer
@@ -361,7 +379,11 @@ proc balance_branches {branches measure prefix cell} {
 # Groups, the far ones included
 set group_branches {}
 foreach root [concat $group_roots $far_roots] {
-  dict set group_branches [[$root getInst] getName] [list $root]
+  set name [[$root getInst] getName]
+  dict set group_branches $name [list $root]
+  if {[dict exists $clone_roots $name]} {
+    dict lappend group_branches $name {*}[dict get $clone_roots $name]
+  }
 }
 set means [balance_branches $group_branches {group_means slow} groups BUFx4$clock_suffix]
 puts "cts: far groups [join [lmap {group mean} [dict filter $means key clk_far_*] {format "%s %.1f ps" $group $mean}] ", "]"
