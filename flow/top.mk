@@ -103,9 +103,10 @@ $(TOP_DIR)/reports/groute_congestion.png: $(TOP_DIR)/7_congestion.sha
 	$(call top_run,7_congestion,QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/top/congestion.tcl)
 top-groute: $(TOP_DIR)/7_groute.odb $(TOP_DIR)/reports/groute_congestion.png
 
-# Detailed route, capped at TOP_ROUTE_ITERATIONS passes of the router. One
-# run sat at 16 spacing violations from its seventh pass to its forty-second.
-TOP_ROUTE_ITERATIONS ?= 10
+# Detailed route, capped at TOP_ROUTE_ITERATIONS passes of the router after
+# the first. Passes 7 and 8 of the top ended after 30 with 18 and 17
+# violations; one run sat at 16 from its seventh pass to its forty-second.
+TOP_ROUTE_ITERATIONS ?= 30
 $(TOP_DIR)/8_route.sha: $(TOP_DIR)/7_groute.odb flow/top/route.tcl $(TOP_STAGE) top-always
 	@mkdir -p $(TOP_DIR)/logs
 	@{ sha256sum $(filter-out top-always,$^); echo "ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)"; } > $@.new

@@ -93,7 +93,14 @@ e1f1b5d and counted its violations in an incremental pass. Runs 108 to
 110 are the tile of pass 10, built from synthesis in a copy of the tree at
 660a8a4 with the crowded-pin cells left out and the start at 39.05% (the
 star: the change that the flow now makes, less its comments): the stages to global route
-(108) and the detailed route's first two passes (109 and 110).
+(108) and the detailed route's first two passes (109 and 110). Runs 111
+to 114 are the same route's later passes, each row with the router's
+count after the pass named, up to its end (114). Run 115 is fill,
+extraction and the views of that route at ceca577, whose tile flow is the
+route's, and run 116 signoff's whole run on it, whose DRC column is
+signoff's routing count. Run 117 is the same run again with the stale
+pending rows removed, recorded in ``signoff.csv``. Runs 118 and later
+are the top of pass 9, on the views of run 115.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC      Cells       Record
@@ -208,6 +215,12 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 108  tile        660a8a4*  groute      -81.8      -50.0       -28.8   0          --       97,763      tile_backend
 109  tile        660a8a4*  droute 0    --         --          --      --         44875    97,763      tile_backend
 110  tile        660a8a4*  droute 1    --         --          --      --         9106     97,763      tile_backend
+111  tile        660a8a4*  droute 2    --         --          --      --         7220     97,763      tile_backend
+112  tile        660a8a4*  droute 3    --         --          --      --         542      97,763      tile_backend
+113  tile        660a8a4*  droute 4    --         --          --      --         60       97,763      tile_backend
+114  tile        660a8a4*  droute 9    --         --          --      --         0        97,763      tile_backend
+115  tile        ceca577   final       -153.0     -143.1      -2.6    --         --       95,047      tile_backend
+116  tile        ceca577   signoff     -153.0     -125.9      -31.6   --         0        95,047      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.
