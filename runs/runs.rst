@@ -221,6 +221,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 114  tile        660a8a4*  droute 9    --         --          --      --         0        97,763      tile_backend
 115  tile        ceca577   final       -153.0     -143.1      -2.6    --         --       95,047      tile_backend
 116  tile        ceca577   signoff     -153.0     -125.9      -31.6   --         0        95,047      tile_backend
+117  tile        465191d   signoff     -153.0     -125.9      -31.6   --         0        95,047      tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.
