@@ -99,8 +99,10 @@ count after the pass named, up to its end (114). Run 115 is fill,
 extraction and the views of that route at ceca577, whose tile flow is the
 route's, and run 116 signoff's whole run on it, whose DRC column is
 signoff's routing count. Run 117 is the same run again with the stale
-pending rows removed, recorded in ``signoff.csv``. Runs 118 and later
-are the top of pass 9, on the views of run 115.
+pending rows removed, recorded in ``signoff.csv``. Runs 118 and 119
+are the top of pass 9, on the views of run 115: its clock tree and its
+global route stage. Run 120 is the tile's ECO cell stage on run 114's
+route, with the changed nets estimated; its route did not run.
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC      Cells       Record
@@ -222,6 +224,9 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 115  tile        ceca577   final       -153.0     -143.1      -2.6    --         --       95,047      tile_backend
 116  tile        ceca577   signoff     -153.0     -125.9      -31.6   --         0        95,047      tile_backend
 117  tile        465191d   signoff     -153.0     -125.9      -31.6   --         0        95,047      tile_backend
+118  top         540de11   clock tree  -263.3     -96.8       0.0     --         --       63,343      top_backend
+119  top         540de11   groute      -581.5     -56.8       -69.2   0          --       64,525      top_backend
+120  tile        59d3518   eco cells   -42.1      -0.8        -63.1   --         --       --          tile_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.
