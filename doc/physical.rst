@@ -38,17 +38,19 @@ spacing. Synthesis and repair therefore leave out the AND-OR and OR-AND
 cells of five or more inputs. The cell area grows by 8.5%, and the tile
 keeps the outline of the 36% start (722 width steps) at 39.05%. Its first
 two router passes leave 44,875 and 9,106 violations, against 60,819 and
-16,230 with those cells (run record *Tile back end*, Pass 10).
+16,230 with those cells, and the route ends with none after its tenth
+pass (run record *Tile back end*, Pass 10).
 
-==========================  =========================================
-Quantity                    Value (tile flow of pass 10, run 108)
-==========================  =========================================
+==========================  ==============================================
+Quantity                    Value (tile flow of pass 10, runs 108 and 115)
+==========================  ==============================================
 Synthesized cells           78,711 (11,108.1 um2), no scan yet
 Tile outline                314.064 x 93.6 um
 Core                        311.904 x 91.26 um, 338 rows
 Starting utilization        39.0% (39.3% with taps)
 After the clock tree        97,108 cells, 51.5%
-==========================  =========================================
+Final                       95,047 cells (14,644.1 um2), 51.7%
+==========================  ==============================================
 
 The tile is 3.4 times as wide as it is tall, against the near-square target.
 The cell count is 2.5 times the first estimate, because the wave storage of
