@@ -102,7 +102,9 @@ signoff's routing count. Run 117 is the same run again with the stale
 pending rows removed, recorded in ``signoff.csv``. Runs 118 and 119
 are the top of pass 9, on the views of run 115: its clock tree and its
 global route stage. Run 120 is the tile's ECO cell stage on run 114's
-route, with the changed nets estimated; its route did not run.
+route, with the changed nets estimated; its route did not run. Run 121
+is the top's detailed route of pass 9, stopped in its fifth pass, with
+the count after its fourth (pass 3).
 
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow   DRC      Cells       Record
@@ -227,6 +229,7 @@ No.  Level       Commit    Stage       WNS (ps)   TNS (ns)    Hold    Overflow  
 118  top         540de11   clock tree  -263.3     -96.8       0.0     --         --       63,343      top_backend
 119  top         540de11   groute      -581.5     -56.8       -69.2   0          --       64,525      top_backend
 120  tile        59d3518   eco cells   -42.1      -0.8        -63.1   --         --       --          tile_backend
+121  top         2437382   droute 3    --         --          --      --         1644     64,525      top_backend
 ===  ==========  ========  ==========  =========  ==========  ======  =========  =======  ==========  ==================
 
 The cycle model that sized the wave storage is recorded in ``sizing``.

@@ -32,7 +32,9 @@ views of run 115's tile).
 - The top (pass 9, 830.680 x 424.080 um) is laid out to global route on
   the views of that tile (runs 118 and 119): no overflow after the
   repairs, setup -581.5 ps and hold -69.2 ps at the stage's end. Its
-  detailed route did not end in this session, so the top has no final
+  detailed route converged as pass 8's did (1,644 violations after its
+  fourth pass, run 121) but was stopped to end the session's runs, so the
+  top has no final
   database, and neither the top's signoff nor its hand-off views have run
   on pass 9. The last top with signoff figures is pass 8, on the 717.5 um
   die and the tile of pass 7 (runs 95 to 98); its databases are gone.
@@ -93,7 +95,7 @@ in the run records (`runs/tile_backend.rst`, `runs/top_backend.rst`).
 | Scan shift | every chain shifts | tile 16 of 16 chains on its scan and final netlists | `make tile-checks`, run 116 |
 | Top clock tree, pass 9 | tiles within 30 ps of the mean | +0.5 ps at SS, -18.4 ps at FF; mean insertion 868.6 ps at SS and 553.3 ps at FF | `make top-cts`, run 118 |
 | Top global route, pass 9 | no overflow, timing met | 54 overflowing edges after the first route (inner channel of tile row 0's bank group 0, x = 362 to 367 um), none after the repairs; setup -581.5 ps (TNS -56.8 ns) and hold -69.2 ps at the stage's end; the repairs themselves reached -185.4 ps and -25.4 ps, and the incremental route after them left a fill register driving 54.2 fF; 3 h 14 min | `make build/csl_top/7_groute.odb THREADS=8`, run 119 (miss) |
-| Top detailed route, pass 9 | no violation | started, did not end in the session | (open) |
+| Top detailed route, pass 9 | no violation | 33,583, 8,001, 7,699 and 1,644 violations after passes 0 to 3 (pass 8: 35,538, 8,761, 7,995 and 1,755), 61 minutes on 13 threads, 24.3 GB; stopped in pass 4 to end the session's runs, no database written | `make build/csl_top/8_route.odb THREADS=13`, run 121 (open) |
 | Top, last routed figures (pass 8: the 717.5 um die on run 69's tile, databases gone) | no violation | detailed route: 17 violations after 31 passes, all in the inner channel of tile row 0's bank group 0; signoff's timing: setup -421.7 ps at SS, hold -111.7 ps at FF, 353 pins over the slew limit, port-register skew 141.0 ps, clock-pin slew 100.7 ps at TT; DRC: one rule (M4.S.2, 6 markers, three read, all inside run 69's tiles) | runs 95 to 98, commit 9575854 (miss) |
 | Top static IR drop | 1.9% | not run on pass 9; last run on pass 5: 2.28% VDD and 2.12% VSS, each tile counted at 33.2 mW | `--only power,ir`, commit 5fcbc44 (miss) |
 | Top LVS | clean | not finished: signoff's process reaches 40 to 43 GB on the top's GDS and was stopped (passes 4 and 5) | (miss) |
