@@ -102,7 +102,7 @@ in the run records (`runs/tile_backend.rst`, `runs/top_backend.rst`).
 | Flat timing of the die, tile registers against the top's mean | no violation; within 30 ps | last run on pass 4's top: setup -1,012.5 ps at SS, hold -186.4 ps at FF; tile means -46.4 to +87.0 ps at SS | `make flat`, `make top-port-skew`, commit 2b5b555 (miss) |
 | Top SLVT share, scan shift | at most 28%; every chain shifts | 0% of 41,423 cells (commit 2b5b555); 136 of 136 chains, 8 top and 128 tile chains (commit e747b82); not run on pass 9 | `make top-vt`; `scripts/scan_shift_sim.py` with the arguments of `make top-scan-sim` |
 | Hand-off views | both levels in `build/handoff/` | tile: all eight files from its final database; top: not written, no final database | the tile's targets of `make handoff`, commit 540de11 (miss) |
-| Landing checks | `make ci` passes | pass in 15.3 minutes on a clean clone with an empty home, at commit 59d3518 (later commits change records and documents only): function checks at both levels, both levels placed and scanned with their floorplan and chain checks, the top on the views of the tile's power grid stage, both early runs and the tile power check | `.ci/run` |
+| Landing checks | `make ci` passes | pass in 15.4 minutes on a clean clone with an empty home, at commit b8d520a (later commits change this README only): function checks at both levels, both levels placed and scanned with their floorplan and chain checks, the top on the views of the tile's power grid stage, both early runs and the tile power check | `.ci/run` |
 
 ## Open items
 
